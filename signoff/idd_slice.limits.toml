@@ -1,0 +1,57 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10
+uncertainty_ns = [0.008, 0.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10
+uncertainty_ns = [0.008, 0.2]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[goal]]
+figure = "bench_throughput_mbps"
+min = 380
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 8600
