@@ -8,22 +8,22 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUT = os.path.join(REPOSITORY, "tests", "cases")
 
 # CHANNELS
-# Patterns are (b(k-2), b(k-1), b(k)) with b(k) as the LSB. Noise is larger and
-# more strongly coloured on the patterns with a transition at k or k-1.
+# Patterns are (b(k-1), b(k)) with b(k) as the LSB, for PATTERNS = 4. Noise is
+# larger and more strongly coloured on the patterns with a transition at k.
 CHANNEL_A = model.Channel(
     g0=48,
     g1=16,
-    a1=[16 / 64, 24 / 64, 28 / 64, 20 / 64, 20 / 64, 28 / 64, 24 / 64, 16 / 64],
-    a2=[-4 / 64, -8 / 64, -10 / 64, -6 / 64, -6 / 64, -10 / 64, -8 / 64, -4 / 64],
-    sigma=[13.0, 18.0, 21.0, 16.0, 16.0, 21.0, 18.0, 13.0],
+    a1=[18 / 64, 26 / 64, 26 / 64, 18 / 64],
+    a2=[-5 / 64, -9 / 64, -9 / 64, -5 / 64],
+    sigma=[14.5, 19.5, 19.5, 14.5],
 )
 
 CHANNEL_B = model.Channel(
     g0=40,
     g1=24,
-    a1=[8 / 64, 14 / 64, 18 / 64, 10 / 64, 10 / 64, 18 / 64, 14 / 64, 8 / 64],
-    a2=[-12 / 64, -10 / 64, -6 / 64, -8 / 64, -8 / 64, -6 / 64, -10 / 64, -12 / 64],
-    sigma=[12.0, 15.5, 18.0, 14.0, 14.0, 18.0, 15.5, 12.0],
+    a1=[9 / 64, 16 / 64, 16 / 64, 9 / 64],
+    a2=[-10 / 64, -8 / 64, -8 / 64, -10 / 64],
+    sigma=[13.0, 16.75, 16.75, 13.0],
 )
 
 CHANNELS = {"A": CHANNEL_A, "B": CHANNEL_B}
@@ -54,7 +54,7 @@ Codeword files
 file                        contents
 =========================== =====================================================
 ``coeffs_<set>.hex``        TAP0, TAP1, then A1, A2, IV, LV for each of the
-                            8 patterns (two digits, two's complement)
+                            4 patterns (two digits, two's complement)
 ``cw<N>_samples.hex``       1,024 ``smp_data`` beats, sample 0 in bits 7:0
 ``cw<N>_decoded.hex``       120 ``dec_data`` beats, first user bit in bit 0
 ``cw<N>_parity.hex``        the parity-failure count sent with ``dec_last``

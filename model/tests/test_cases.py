@@ -66,7 +66,7 @@ def test_file_sizes():
     assert sorted(index) == list(range(7))
     assert [index[n][0] for n in range(7)] == ["A"] * 5 + ["B"] * 2
     for name in ("A", "B"):
-        assert len(read_hex(f"coeffs_{name}.hex")) == 2 + 4 * 8
+        assert len(read_hex(f"coeffs_{name}.hex")) == 2 + 4 * len(gen_cases.CHANNEL_A.sigma)
     for n in range(7):
         assert len(read_hex(f"cw{n}_samples.hex")) == 1024
         assert len(read_hex(f"cw{n}_decoded.hex")) == 120

@@ -1,0 +1,32 @@
+// 256x64 single-port SRAM with its own clock gate.
+module idd_sram (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic ram_clk;
+
+  // The macro is clocked only on access cycles to keep its clock power down.
+  idd_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce | rst),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
+  fakeram_256x64 u_ram (
+    .clk     (ram_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
