@@ -1,16 +1,14 @@
-# Top-level targets of the idd_slice block.
-
 SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/idd_slice.toml
 
-.PHONY: all ci test model-test cases units bench function early-check signoff clean
+.PHONY: all ci test model-test cases units bench fourstate function signoff clean
 
 all: ci
 
-# CI: everything that runs on every landing
-ci: model-test units function place early check-floorplan
+# CONTINUOUS INTEGRATION
+ci: model-test units fourstate function place early check-floorplan
 
 test: ci
 
@@ -27,6 +25,11 @@ units:
 
 bench:
 	bash tb/run_bench.sh
+
+# FOUR-STATE RESET CHECK
+fourstate:
+	bash tests/fourstate/run.sh
+	bash tests/fourstate/run.sh --selftest
 
 # SIGN-OFF FUNCTION GROUP (lock, design, bench, mutants)
 function:

@@ -59,8 +59,8 @@ coverage, not results. Testbench runs are given by their plusargs.
        left after the reset, ahead of the next codeword, and at power-on
        those registers stayed unknown.
      - major
-     - The enable of every clock gate includes its domain's synchronized
-       reset.
+     - The enable of every clock gate in front of registers with a reset
+       includes its domain's synchronized reset.
      - ``+test=reset_output`` (reset during a long output stall), the
        four-state reset simulation
    * - DR-5

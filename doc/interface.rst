@@ -398,7 +398,7 @@ are ignored. Reads have no side effects.
      - Log-variance term, unsigned
 
 PATTERN_p exists for p = 0 to PATTERNS-1, so the registers occupy 0x040 to
-0x05C at the default of 8 patterns. TAPS and PATTERN_p are the staging set.
+0x04C at the slice's setting of 4 patterns. TAPS and PATTERN_p are the staging set.
 They read back what software wrote, not the active set, which software cannot
 read. The reset values of STATUS.NEED_COMMIT and IRQ_STATUS.NEED_COMMIT are
 those after a compute reset.

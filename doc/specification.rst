@@ -113,11 +113,11 @@ The planned total is about 51,000 cells before scan. The idd_siso is
 instantiated inside the idd_scheduler. SRAMs, clock gates and synchronizers sit behind the
 wrappers ``idd_sram``, ``idd_clock_gate`` and ``idd_sync``.
 
-The sizing parameter is ``PATTERNS`` (4, 8 or 16, default 8). The pattern is
-the newest two, three or four bits of the radix-2 branch. It sets the size of
-the coefficient set and, at 16, the number of predictor products, so it moves
-the total by a few thousand cells. Throughput does not depend on it. The value
-is chosen from the first synthesis to bring the slice nearest 50,000 cells.
+The sizing parameter is ``PATTERNS`` (4, 8 or 16). The pattern is the newest
+two, three or four bits of the radix-2 branch. It sets the size of the
+coefficient set and the number of predictor products, so it moves the total
+by a few thousand cells. Throughput does not depend on it. The slice uses 4,
+the setting nearest the requirements' 50,000 cells (see Cell counts).
 
 
 Number formats
@@ -172,13 +172,18 @@ cannot overflow its width.
      - +-1,536
    * - Whitened error
      - w
-     - 9
+     - 8
      - signed, clamped
-     - -255 .. 255
+     - -127 .. 127
+   * - Scaled square
+     - sq
+     - 10
+     - unsigned, w^2 >> 4
+     - 0 .. 1,008
    * - Inverse variance
      - IV[p]
      - 8
-     - unsigned, scale 2^-12
+     - unsigned, scale 2^-12 on w^2
      - 0 .. 255
    * - Log-variance term
      - LV[p]
@@ -296,7 +301,7 @@ Radix-2 metric
 ~~~~~~~~~~~~~~
 
 The radix-2 branch is r = (b(k-3), b(k-2), b(k-1), b(k)), with b(k) as the
-LSB. Its pattern is p = r mod PATTERNS, which at 8 patterns is the three
+LSB. Its pattern is p = r mod PATTERNS, which at 4 patterns is the two
 newest bits.
 
 ::
@@ -306,12 +311,54 @@ newest bits.
     e2  = e_(b(k-3), b(k-2)) (k-2)
     pr  = A1[p] e1 + A2[p] e2
     prd = (pr + 32) >>> 6                        arithmetic shift, floor
-    w   = clamp(e0 - prd, -255, 255)
-    m2(k, r) = min(511, ((w^2 IV[p]) >> 12) + LV[p])
+    w   = clamp(e0 - prd, -127, 127)
+    sq  = w^2 >> 4
+    m2(k, r) = min(511, ((sq IV[p]) >> 8) + LV[p])
 
-At 8 patterns this takes 8 distinct products with A1 and 16 with A2 per bit,
+At 4 patterns this takes 4 distinct products with A1 and 8 with A2 per bit,
 and the e1 hypotheses of bit 2n+1 are the e0 hypotheses of bit 2n of the same
 step.
+
+Multiplier widths
+~~~~~~~~~~~~~~~~~
+
+The 32 squares and 32 inverse-variance products of every step are most of the
+BMU's area, so their widths were set from the model's error rate and not
+widened by default. ``model/width_study.py`` decodes 24 codewords of channel A
+at the test vectors' noise and at 1.12 times that noise for each candidate
+format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - w clamp
+     - Square bits dropped
+     - SISO 2 errors, nominal noise
+     - SISO 2 errors, noise x 1.12
+   * - 255
+     - 0
+     - 45
+     - 193
+   * - 127
+     - 0
+     - 45
+     - 193
+   * - 127
+     - 4
+     - 45
+     - 194
+   * - 127
+     - 6
+     - 45
+     - 200
+   * - 63
+     - 2
+     - 65
+     - 311
+
+We use a clamp of 127 and drop four bits, which turns the 16 x 8 product into
+a 10 x 8 product at the cost of one more user-bit error in 92,160 at the higher noise.
+A clamp of 63 loses clearly.
 
 A priori cost
 ~~~~~~~~~~~~~
@@ -682,8 +729,16 @@ Resets
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan flops
 have no asynchronous reset. ``rst_n`` and ``presetn`` each pass a two-flop
 synchronizer in its domain. A synchronous reset acts only on a clock
-edge, so the enable of every clock gate includes its domain's synchronized
-reset. Registers behind a closed gate are then reset too.
+edge, so the enable of every clock gate in front of registers with a reset
+includes its domain's synchronized reset. Registers behind a closed gate are
+then reset too.
+
+Three gates in front of registers without a reset keep the reset out of their
+enable: the holding set, the active set and the clk-side status snapshot. A
+reset term there would load the holding set into the active set on ``rst_n``,
+copy the staging registers unsynchronized, and change the snapshot while the
+pclk side may be reading it. Nothing reads these registers before they are
+loaded, so they need no reset.
 
 .. list-table::
    :header-rows: 1

@@ -20,3 +20,9 @@ name = "fakeram_256x64"
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; scan_en is 0 in the functional mode"
