@@ -73,7 +73,8 @@
       "+test=framing",
       "+test=backpressure +seed=1",
       "+test=regs",
-      "+test=need_commit"
+      "+test=need_commit",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

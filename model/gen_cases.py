@@ -2,6 +2,8 @@
 import argparse
 import os
 
+import numpy as np
+
 import idd_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -26,12 +28,97 @@ CHANNEL_B = model.Channel(
     sigma=[13.0, 16.75, 16.75, 13.0],
 )
 
-CHANNELS = {"A": CHANNEL_A, "B": CHANNEL_B}
+# A noisier channel A, about 200 errors per codeword after SOVA 1, so many
+# SISO 2 decisions lie close to zero.
+CHANNEL_A_NOISY = model.Channel(
+    g0=CHANNEL_A.g0,
+    g1=CHANNEL_A.g1,
+    a1=CHANNEL_A.a1,
+    a2=CHANNEL_A.a2,
+    sigma=[1.75 * sigma for sigma in CHANNEL_A.sigma],
+)
+
+# STRESS SETS
+# These coefficients are written directly and do not fit the channel that
+# makes their samples. Every predictor tap has a Booth digit of -2 in two of
+# its four radix-4 positions, and C and D together cover all positions of
+# every pattern. The inverse variances are high, so |w| often exceeds its
+# clamp, m2 saturates at 511 and many radix-4 metrics clip at 170.
+COEFFICIENTS_C = model.Coefficients(
+    tap0=96,
+    tap1=48,
+    a1=[34, -120, -30, -104],
+    a2=[-119, 38, -103, 98],
+    iv=[255, 224, 192, 255],
+    lv=[0, 5, 11, 2],
+)
+
+COEFFICIENTS_D = model.Coefficients(
+    tap0=110,
+    tap1=-36,
+    a1=[-119, 98, -103, -26],
+    a2=[-94, -120, 34, -104],
+    iv=[160, 255, 96, 200],
+    lv=[9, 0, 3, 17],
+)
+
+
+def stress_channel(coeffs):
+    return model.Channel(
+        g0=coeffs.tap0,
+        g1=coeffs.tap1,
+        a1=[0.25, 0.4, 0.4, 0.25],
+        a2=[-0.1, -0.15, -0.15, -0.1],
+        sigma=[24.0] * 4,
+    )
+
+
+COEFFICIENTS = {
+    "A": model.derive_coefficients(CHANNEL_A),
+    "B": model.derive_coefficients(CHANNEL_B),
+    "C": COEFFICIENTS_C,
+    "D": COEFFICIENTS_D,
+}
+
+
+# SAMPLE EDITS
+# cw7 ends in three zero samples, so its final states lie close together and
+# the reliabilities of its last three bits are small. Its seed is one of the
+# few for which a one-unit change in those reliabilities reaches the parity
+# count.
+def zero_tail(samples, seed):
+    return samples[:-3] + [0, 0, 0]
+
+
+# cw10 has 40 of every 64 samples replaced by values within 2 of zero. Across
+# such a burst a competing path can stay within a few units of the ML path
+# for up to 20 steps, so reliabilities are lowered deep in the window.
+def erase_bursts(samples, seed):
+    rng = np.random.RandomState(seed)
+    samples = list(samples)
+    for start in range(24, len(samples) - 40, 64):
+        samples[start:start + 40] = [int(value) for value in rng.randint(-2, 3, 40)]
+    return samples
+
 
 # CODEWORDS
-CODEWORD_SETS = ["A", "A", "A", "A", "A", "B", "B"]
+# Each entry is the coefficient set, the channel, the noise seed and the edit
+# made to the samples.
+CODEWORDS = [
+    ("A", CHANNEL_A, 1000, None),
+    ("A", CHANNEL_A, 1001, None),
+    ("A", CHANNEL_A, 1002, None),
+    ("A", CHANNEL_A, 1003, None),
+    ("A", CHANNEL_A, 1004, None),
+    ("B", CHANNEL_B, 1005, None),
+    ("B", CHANNEL_B, 1006, None),
+    ("A", CHANNEL_A_NOISY, 5016, zero_tail),
+    ("C", stress_channel(COEFFICIENTS_C), 6000, None),
+    ("D", stress_channel(COEFFICIENTS_D), 6000, None),
+    ("A", CHANNEL_A, 1010, erase_bursts),
+]
+CODEWORD_SETS = [entry[0] for entry in CODEWORDS]
 UNIT_CODEWORDS = [0]
-SEED_BASE = 1000
 
 README = """\
 Test vectors
@@ -67,6 +154,24 @@ five-codeword workload. Codewords 5 and 6 use set B, whose taps and predictors
 differ from set A, so decoding them with set A gives other decisions. The channel
 of each set (target taps, noise predictors and noise level per pattern) is
 defined in ``model/gen_cases.py``, and the coefficient files are derived from it.
+
+The last four codewords exercise number formats and marginal decisions
+rather than decoding quality.
+
+* Codeword 7 is decoded with set A but comes from a channel with 1.75 times
+  its noise, and its last three samples are 0. Its final states are close,
+  and many SISO 2 decisions lie near zero.
+* Codewords 8 and 9 are decoded with the stress sets C and D, whose
+  coefficients are written directly in ``model/gen_cases.py``. Their large
+  predictor taps and inverse variances drive the whitened error past its
+  clamp, the radix-2 metric to 511 and the radix-4 metric to 170. Between
+  them the two sets hold a Booth digit of -2 at every radix-4 position of
+  every predictor tap. SISO 2 leaves more errors than SOVA 1 on these
+  codewords.
+* Codeword 10 is a set-A codeword in which 40 of every 64 samples are
+  replaced by values within 2 of zero. Across each burst a competing path
+  stays close to the ML path for many steps, so reliabilities are lowered
+  deep in the SOVA window.
 
 The error counts compare the SOVA 1 hard decisions with the 4,096 transmitted
 channel bits and the SISO 2 decisions with the 3,840 user bits.
@@ -122,10 +227,17 @@ def siso_output_words(extrinsic):
     return words
 
 
+def make_codeword(index):
+    name, channel, seed, edit = CODEWORDS[index]
+    user, channel_bits, samples = model.make_codeword(channel, seed)
+    if edit is not None:
+        samples = edit(samples, seed)
+    return user, channel_bits, samples
+
+
 def run_codeword(index):
-    channel = CHANNELS[CODEWORD_SETS[index]]
-    coeffs = model.derive_coefficients(channel)
-    user, channel_bits, samples = model.make_codeword(channel, SEED_BASE + index)
+    coeffs = COEFFICIENTS[CODEWORD_SETS[index]]
+    user, channel_bits, samples = make_codeword(index)
     trace = model.decode(samples, coeffs)
     sova1_errors = sum(a != b for a, b in zip(trace.sova[0].hard, channel_bits))
     siso2_errors = sum(a != b for a, b in zip(trace.decisions, user))
@@ -135,8 +247,7 @@ def run_codeword(index):
 def generate(out):
     files = {"README.rst": README}
 
-    for name, channel in CHANNELS.items():
-        coeffs = model.derive_coefficients(channel)
+    for name, coeffs in COEFFICIENTS.items():
         files[f"coeffs_{name}.hex"] = hex_lines(coeffs.register_bytes(), 2)
 
     index_lines = []

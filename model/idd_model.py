@@ -15,7 +15,8 @@ DECODED_BEATS = 120
 PM_MODULUS = 1024
 BM_CLIP = 170
 M2_MAX = 511
-W_MAX = 255
+W_MAX = 127
+SQUARE_SHIFT = 4
 RELIABILITY_MAX = 63
 EXT_MAX = 31
 SURVIVOR_STEPS = 12
@@ -179,7 +180,8 @@ def radix2_metric(coeffs, r, e_now, e_back1, e_back2):
     prediction = coeffs.a1[p] * e1 + coeffs.a2[p] * e2
     predicted = (prediction + 32) >> 6
     w = min(W_MAX, max(-W_MAX, e0 - predicted))
-    return min(M2_MAX, ((w * w * coeffs.iv[p]) >> 12) + coeffs.lv[p])
+    square = (w * w) >> SQUARE_SHIFT
+    return min(M2_MAX, ((square * coeffs.iv[p]) >> (12 - SQUARE_SHIFT)) + coeffs.lv[p])
 
 
 def apriori_cost(la, bit):

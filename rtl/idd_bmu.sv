@@ -112,8 +112,8 @@ module idd_bmu #(
   assign cost_odd[11:6] = apriori_odd[5] ? -apriori_odd : 6'd0;
 
   // WHITENED ERRORS
-  logic [127:0] magnitude_even;
-  logic [127:0] magnitude_odd;
+  logic [111:0] magnitude_even;
+  logic [111:0] magnitude_odd;
 
   idd_bmu_predict #(
     .PATTERNS (PATTERNS)

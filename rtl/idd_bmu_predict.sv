@@ -15,8 +15,8 @@ module idd_bmu_predict #(
   input  logic [39:0]           error0,          // e(2n)
   input  logic [39:0]           error1,          // e(2n+1)
   input  logic                  history_clear,   // e(2n-2), e(2n-1) were cleared
-  output logic [127:0]          magnitude_even,  // |w(2n, r)| in [8r+7:8r]
-  output logic [127:0]          magnitude_odd    // |w(2n+1, r)|
+  output logic [111:0]          magnitude_even,  // |w(2n, r)| in [7r+6:7r]
+  output logic [111:0]          magnitude_odd    // |w(2n+1, r)|
 );
 
   // Branch r and branch r mod PATTERNS share the pattern, so they differ only
@@ -226,8 +226,8 @@ module idd_bmu_predict #(
   // BRANCH SUMS AND MAGNITUDE
   // At the first step e(2n-2) and e(2n-1) are zero for every hypothesis, so
   // the offsets that stem from them are dropped.
-  logic [127:0] magnitude_even_d;
-  logic [127:0] magnitude_odd_d;
+  logic [111:0] magnitude_even_d;
+  logic [111:0] magnitude_odd_d;
 
   for (genvar r = 0; r < 16; r++) begin : g_branch
     logic [11:0] whitened_even;
@@ -243,12 +243,12 @@ module idd_bmu_predict #(
 
     idd_bmu_clamp u_clamp_even (
       .whitened  (whitened_even),
-      .magnitude (magnitude_even_d[8*r +: 8])
+      .magnitude (magnitude_even_d[7*r +: 7])
     );
 
     idd_bmu_clamp u_clamp_odd (
       .whitened  (whitened_odd),
-      .magnitude (magnitude_odd_d[8*r +: 8])
+      .magnitude (magnitude_odd_d[7*r +: 7])
     );
   end
 

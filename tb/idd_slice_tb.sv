@@ -3,8 +3,12 @@
 module idd_slice_tb;
 
   // TEST VECTORS
-  localparam int CODEWORD_COUNT = 7;
+  localparam int CODEWORD_COUNT = 11;
   localparam int FIRST_B_CODEWORD = 5;   // cw5 and cw6 carry the channel of set B
+  localparam int MARGINAL_CODEWORD = 7;  // set A on a noisier channel
+  localparam int STRESS_C_CODEWORD = 8;
+  localparam int STRESS_D_CODEWORD = 9;
+  localparam int BURST_CODEWORD = 10;    // set A with bursts of near-zero samples
   localparam int INPUT_BEATS = 1024;
   localparam int OUTPUT_BEATS = 120;
   localparam int SET_WORDS_MAX = 2 + 4 * 16;
@@ -12,6 +16,8 @@ module idd_slice_tb;
   localparam int SET_A = 0;
   localparam int SET_B = 1;
   localparam int SET_DEFAULT = 2;
+  localparam int SET_C = 3;
+  localparam int SET_D = 4;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -32,6 +38,8 @@ module idd_slice_tb;
 
   // LIMITS
   localparam longint LATENCY_LIMIT = 8600;
+  localparam int RACE_FIRST_OFFSET = 14;   // clk cycles from presetn falling to the held dec_last transfer
+  localparam int RACE_LAST_OFFSET = 23;
   localparam longint SPINE_INTERVAL = 8704;
   localparam longint CODEWORD_CYCLES = 9000;   // generous bound on one decode, for time-outs
 
@@ -160,12 +168,35 @@ module idd_slice_tb;
   logic [12:0] parity_memory [CODEWORD_COUNT];
   logic [8:0]  coefficients_a [SET_WORDS_MAX];
   logic [8:0]  coefficients_b [SET_WORDS_MAX];
+  logic [8:0]  coefficients_c [SET_WORDS_MAX];
+  logic [8:0]  coefficients_d [SET_WORDS_MAX];
   int          patterns = 0;
+
+  localparam int COMMITTED_SETS [3] = '{SET_B, SET_C, SET_D};
+
+  function automatic string set_letter(int set);
+    case (set)
+      SET_A: return "A";
+      SET_B: return "B";
+      SET_C: return "C";
+      SET_D: return "D";
+      default: return "default";
+    endcase
+  endfunction
+
+  function automatic logic [8:0] coefficient_word(int set, int index);
+    case (set)
+      SET_A: return coefficients_a[index];
+      SET_B: return coefficients_b[index];
+      SET_C: return coefficients_c[index];
+      default: return coefficients_d[index];
+    endcase
+  endfunction
 
   function automatic int count_coefficients(int set);
     int count = 0;
     for (int i = 0; i < SET_WORDS_MAX; i++) begin
-      logic [8:0] word = (set == SET_A) ? coefficients_a[i] : coefficients_b[i];
+      logic [8:0] word = coefficient_word(set, i);
       if (!word[8])
         count = i + 1;
     end
@@ -174,13 +205,14 @@ module idd_slice_tb;
 
   task automatic load_vectors();
     int count_a;
-    int count_b;
 
     foreach (sample_memory[i]) sample_memory[i] = 33'h1_0000_0000;
     foreach (decoded_memory[i]) decoded_memory[i] = 33'h1_0000_0000;
     foreach (parity_memory[i]) parity_memory[i] = 13'h1000;
     foreach (coefficients_a[i]) coefficients_a[i] = 9'h100;
     foreach (coefficients_b[i]) coefficients_b[i] = 9'h100;
+    foreach (coefficients_c[i]) coefficients_c[i] = 9'h100;
+    foreach (coefficients_d[i]) coefficients_d[i] = 9'h100;
 
     for (int n = 0; n < CODEWORD_COUNT; n++) begin
       $readmemh($sformatf("tests/cases/cw%0d_samples.hex", n), sample_memory,
@@ -191,6 +223,8 @@ module idd_slice_tb;
     end
     $readmemh("tests/cases/coeffs_A.hex", coefficients_a);
     $readmemh("tests/cases/coeffs_B.hex", coefficients_b);
+    $readmemh("tests/cases/coeffs_C.hex", coefficients_c);
+    $readmemh("tests/cases/coeffs_D.hex", coefficients_d);
 
     for (int n = 0; n < CODEWORD_COUNT; n++) begin
       int missing = 0;
@@ -205,9 +239,11 @@ module idd_slice_tb;
     end
 
     count_a = count_coefficients(SET_A);
-    count_b = count_coefficients(SET_B);
     patterns = (count_a - 2) / 4;
-    check(count_a == count_b, $sformatf("coeffs_A.hex has %0d lines, coeffs_B.hex %0d", count_a, count_b));
+    foreach (COMMITTED_SETS[i])
+      check(count_coefficients(COMMITTED_SETS[i]) == count_a,
+            $sformatf("coeffs_A.hex has %0d lines, coeffs_%s.hex %0d", count_a, set_letter(COMMITTED_SETS[i]),
+                      count_coefficients(COMMITTED_SETS[i])));
     check(count_a == 2 + 4 * patterns && (patterns == 4 || patterns == 8 || patterns == 16),
           $sformatf("coeffs_A.hex has %0d lines, expected 2 + 4 * PATTERNS with PATTERNS 4, 8 or 16", count_a));
     if (errors != 0)
@@ -227,9 +263,8 @@ module idd_slice_tb;
   endfunction
 
   function automatic logic [7:0] coefficient(int set, int index);
-    if (set == SET_A)
-      return coefficients_a[index][7:0];
-    return coefficients_b[index][7:0];
+    logic [8:0] word = coefficient_word(set, index);
+    return word[7:0];
   endfunction
 
   function automatic logic [31:0] taps_value(int set);
@@ -245,11 +280,17 @@ module idd_slice_tb;
             coefficient(set, 3 + 4 * p), coefficient(set, 2 + 4 * p)};
   endfunction
 
+  function automatic int codeword_set(int codeword);
+    case (codeword)
+      FIRST_B_CODEWORD, FIRST_B_CODEWORD + 1: return SET_B;
+      STRESS_C_CODEWORD: return SET_C;
+      STRESS_D_CODEWORD: return SET_D;
+      default: return SET_A;
+    endcase
+  endfunction
+
   function automatic string set_name(int codeword);
-    string name = "A";
-    if (codeword >= FIRST_B_CODEWORD)
-      name = "B";
-    return name;
+    return set_letter(codeword_set(codeword));
   endfunction
 
   // Literal arms of ?: are padded to one width in this simulator, so strings are picked here.
@@ -384,6 +425,8 @@ module idd_slice_tb;
   int       burst_left = 0;
   bit       burst_high = 1'b0;
   longint   stall_cycles = 0;
+  bit       hold_last = 1'b0;   // keep dec_ready low on a dec_last beat until release_cycle
+  longint   release_cycle = 0;
 
   bit       sink_open = 1'b0;
   int       sink_beat = 0;
@@ -396,6 +439,8 @@ module idd_slice_tb;
   logic [42:0] last_fields = '0;
 
   function automatic logic next_ready();
+    if (hold_last && dec_valid && dec_last && cycle < release_cycle)
+      return 1'b0;
     case (ready_mode)
       READY_HIGH: return 1'b1;
       READY_LOW: return 1'b0;
@@ -953,6 +998,48 @@ module idd_slice_tb;
     check_staging(SET_DEFAULT, "staging after presetn");
   endtask
 
+  // Set B is committed while the race codeword decodes, and a second COMMIT waits behind it. The
+  // last beat of the race codeword is held and taken 'offset' clk cycles after presetn falls. The
+  // waiting request is copied as soon as set B becomes active, a few cycles after that transfer, so
+  // across the offsets the copy lands on both sides of the edge at which the register-file reset
+  // clears the staging set. Either outcome leaves set B active, and the next codeword must decode
+  // with it.
+  task automatic preset_races_copy(int offset);
+    int     first = results.size();
+    longint limit;
+
+    push_codeword(FIRST_B_CODEWORD);
+    push_codeword(FIRST_B_CODEWORD + 1);
+    wait_closed(codewords_closed + 1, 2 * CODEWORD_CYCLES, "race codeword taken");
+    wait_cycles(100);
+    release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    hold_last = 1'b1;
+    commit_set(SET_B);
+    request_commit("second COMMIT of set B");
+    read_expect(ADDR_STATUS, STATUS_COMMIT_PENDING, "COMMIT_PENDING behind a waiting set", STATUS_COMMIT_PENDING);
+
+    limit = cycle + 2 * CODEWORD_CYCLES;
+    while (!(dec_valid && dec_last)) begin
+      @(negedge clk);
+      if (cycle > limit)
+        abort("the last beat of the race codeword never arrived");
+    end
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    release_cycle = cycle + offset;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    preset_rise_time = $realtime;
+    hold_last = 1'b0;
+    repeat (3) @(negedge pclk);
+    read_expect(ADDR_STATUS, 32'h0, $sformatf("COMMIT_PENDING after presetn (offset %0d)", offset),
+                STATUS_COMMIT_PENDING);
+    check_staging(SET_DEFAULT, "staging after presetn");
+    note($sformatf("race round: dec_last taken %0d clk cycles after presetn fell", offset));
+    wait_results(first + 2, 3 * CODEWORD_CYCLES, $sformatf("codewords after the race (offset %0d)", offset));
+  endtask
+
   function automatic bit exact_at(int index);
     return index < results.size() && results[index].exact;
   endfunction
@@ -1022,6 +1109,11 @@ module idd_slice_tb;
     end
     for (int i = 3 * rounds; i < plan.size(); i++)
       check(exact_at(i), $sformatf("after the clean commit of set B, cw%0d is not bit exact", plan[i]));
+
+    // presetn racing the copy of a waiting request, every codeword strict
+    strict = 1'b1;
+    for (int offset = RACE_FIRST_OFFSET; offset <= RACE_LAST_OFFSET; offset++)
+      preset_races_copy(offset);
   endtask
 
   task automatic test_commit_traffic();
@@ -1152,6 +1244,29 @@ module idd_slice_tb;
     wait_results(4, 3 * CODEWORD_CYCLES, "cw3 under sparse ready");
     check_count(4, "backpressure");
     note($sformatf("%0d cycles with dec_valid high and dec_ready low", stall_cycles));
+  endtask
+
+  task automatic test_stress();
+    power_on();
+    commit_set(SET_C);
+    push_codeword(STRESS_C_CODEWORD);
+    push_codeword(STRESS_D_CODEWORD);
+    push_codeword(MARGINAL_CODEWORD);
+    push_codeword(BURST_CODEWORD);
+
+    // each next set is committed while the codeword before it decodes
+    wait_closed(1, 2 * CODEWORD_CYCLES, "cw8 taken");
+    commit_set(SET_D);
+    wait_closed(2, 2 * CODEWORD_CYCLES, "cw9 taken");
+    commit_set(SET_A);
+
+    wait_results(4, 5 * CODEWORD_CYCLES, "stress");
+    check_count(4, "stress");
+    if (results.size() == 4)
+      check(results[0].codeword == STRESS_C_CODEWORD && results[1].codeword == STRESS_D_CODEWORD
+            && results[2].codeword == MARGINAL_CODEWORD && results[3].codeword == BURST_CODEWORD,
+            $sformatf("decoded cw%0d, cw%0d, cw%0d, cw%0d, expected cw8, cw9, cw7, cw10",
+                      results[0].codeword, results[1].codeword, results[2].codeword, results[3].codeword));
   endtask
 
   task automatic test_regs();
@@ -1352,6 +1467,7 @@ module idd_slice_tb;
       "backpressure": test_backpressure();
       "regs": test_regs();
       "need_commit": test_need_commit();
+      "stress": test_stress();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(200);
@@ -1366,8 +1482,8 @@ module idd_slice_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     case (name)
-      "workload", "spine", "backpressure": limit_ns = 120_000.0;
-      "preset_commit": limit_ns = 300_000.0;
+      "workload", "spine", "backpressure", "stress": limit_ns = 120_000.0;
+      "preset_commit": limit_ns = 600_000.0;
       default: limit_ns = 90_000.0;
     endcase
     #(limit_ns);

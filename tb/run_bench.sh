@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 mkdir -p "$out"
 platform=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7
 
@@ -20,16 +20,19 @@ runs=(
   "+test=backpressure +seed=1"
   "+test=regs"
   "+test=need_commit"
+  "+test=stress"
 )
 period_ns=1.25
 
 # VECTOR INDEX
-# The bench takes cw0 to cw4 as set-A codewords and cw5, cw6 as set-B codewords.
+# The bench takes cw0 to cw4, cw7 and cw10 as set-A codewords, cw5, cw6 as set-B codewords, and
+# cw8, cw9 as codewords of the stress sets C and D.
 if ! awk '
     { seen[$1] = $2 }
     END {
-      for (n = 0; n < 7; n++) {
-        want = (n < 5) ? "A" : "B"
+      split("A A A A A B B A C D A", sets)
+      for (n = 0; n < 11; n++) {
+        want = sets[n + 1]
         if (seen[n] != want) { print "tests/cases/index.txt: cw" n " is set \"" seen[n] "\", the bench expects " want; bad = 1 }
       }
       exit bad

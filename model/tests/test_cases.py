@@ -7,6 +7,7 @@ import gen_cases
 import idd_model as model
 
 CASES = os.path.join(gen_cases.REPOSITORY, "tests", "cases")
+NOMINAL_CODEWORDS = 7
 
 
 def read_hex(name):
@@ -63,16 +64,18 @@ def test_generator_is_reproducible(tmp_path):
 
 def test_file_sizes():
     index = read_index()
-    assert sorted(index) == list(range(7))
-    assert [index[n][0] for n in range(7)] == ["A"] * 5 + ["B"] * 2
-    for name in ("A", "B"):
+    assert sorted(index) == list(range(11))
+    assert [index[n][0] for n in range(11)] == ["A"] * 5 + ["B"] * 2 + ["A", "C", "D", "A"]
+    for name in ("A", "B", "C", "D"):
         assert len(read_hex(f"coeffs_{name}.hex")) == 2 + 4 * len(gen_cases.CHANNEL_A.sigma)
-    for n in range(7):
+    for n in range(11):
         assert len(read_hex(f"cw{n}_samples.hex")) == 1024
         assert len(read_hex(f"cw{n}_decoded.hex")) == 120
         assert 0 <= read_hex(f"cw{n}_parity.hex")[0] <= 256
     assert read_coefficients("A") == model.derive_coefficients(gen_cases.CHANNEL_A)
     assert read_coefficients("B") == model.derive_coefficients(gen_cases.CHANNEL_B)
+    assert read_coefficients("C") == gen_cases.COEFFICIENTS_C
+    assert read_coefficients("D") == gen_cases.COEFFICIENTS_D
 
 
 # ITERATION GAIN
@@ -85,7 +88,7 @@ def test_iteration_gain_on_committed_vectors():
     siso2_total = 0
     for n in sorted(index):
         name, sova1_listed, siso2_listed = index[n]
-        user, channel_bits, _ = model.make_codeword(gen_cases.CHANNELS[name], gen_cases.SEED_BASE + n)
+        user, channel_bits, _ = gen_cases.make_codeword(n)
         trace = model.decode(read_samples(n), read_coefficients(name))
 
         sova1_errors = sum(a != b for a, b in zip(trace.sova[0].hard, channel_bits))
@@ -97,9 +100,12 @@ def test_iteration_gain_on_committed_vectors():
         assert model.decoded_beats(trace.decisions) == read_hex(f"cw{n}_decoded.hex")
         assert [trace.parity_count] == read_hex(f"cw{n}_parity.hex")
         assert sova1_errors > 0
-        assert siso2_errors < sova1_errors
-        sova1_total += sova1_errors
-        siso2_total += siso2_errors
+
+        # The marginal and stress codewords are not held to an iteration gain.
+        if n < NOMINAL_CODEWORDS:
+            assert siso2_errors < sova1_errors
+            sova1_total += sova1_errors
+            siso2_total += siso2_errors
 
     print(f"total {sova1_total} SOVA 1 errors, {siso2_total} SISO 2 errors")
     assert 2 * siso2_total < sova1_total
@@ -147,3 +153,58 @@ def test_unit_vectors_chain(number):
         hard = [model.slot_hard(byte) for byte in code_slots]
         assert [sum(model.parity_failures(hard))] == read_hex("cw0_parity.hex")
         assert model.decoded_beats(siso_result.decisions) == read_hex("cw0_decoded.hex")
+
+
+# STRESS CODEWORDS
+
+def booth_minus_two(value, position):
+    padded = (value & 0xFF) << 1
+    return (padded >> (2 * position)) & 7 == 4
+
+
+def test_stress_sets_cover_every_booth_position():
+    sets = (gen_cases.COEFFICIENTS_C, gen_cases.COEFFICIENTS_D)
+    for taps in ("a1", "a2"):
+        for p in range(4):
+            for position in range(4):
+                assert any(booth_minus_two(getattr(coeffs, taps)[p], position) for coeffs in sets), (taps, p, position)
+
+
+def first_pass_extremes(samples, coeffs):
+    # Largest whitened error before the clamp, errors with no bit set above the clamp but its
+    # next one, and saturated m2
+    widest = 0
+    above = 0
+    saturated = 0
+    history = ([0] * 4, [0] * 4)
+    for n in range(model.STEPS):
+        errors = [model.sample_errors(samples[2 * n + i], coeffs.tap0, coeffs.tap1) for i in range(2)]
+        rows = [history[0], history[1], errors[0], errors[1]]
+        for i in range(2):
+            for r in range(16):
+                p = r % coeffs.patterns
+                e0 = rows[i + 2][r & 3]
+                e1 = rows[i + 1][(r >> 1) & 3]
+                e2 = rows[i][(r >> 2) & 3]
+                w = e0 - ((coeffs.a1[p] * e1 + coeffs.a2[p] * e2 + 32) >> 6)
+                widest = max(widest, abs(w))
+                above += model.W_MAX < abs(w) <= 2 * model.W_MAX + 1
+                saturated += model.radix2_metric(coeffs, r, rows[i + 2], rows[i + 1], rows[i]) == model.M2_MAX
+        history = (errors[0], errors[1])
+    return widest, above, saturated
+
+
+@pytest.mark.parametrize("number", [8, 9])
+def test_stress_codewords_saturate(number):
+    coeffs = read_coefficients(read_index()[number][0])
+    samples = read_samples(number)
+    widest, above, saturated = first_pass_extremes(samples, coeffs)
+    assert widest > 2 * model.W_MAX + 1 and above > 0 and saturated > 0
+    metrics = model.bmu_pass(coeffs, samples, [0] * model.CODE_BITS)
+    assert any(model.BM_CLIP in step for step in metrics)
+
+
+def test_marginal_codeword_ends_close():
+    trace = model.decode(read_samples(7), read_coefficients("A"))
+    for result in trace.sova:
+        assert max(result.reliability[-3:]) < model.RELIABILITY_MAX

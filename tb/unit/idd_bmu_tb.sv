@@ -155,13 +155,13 @@ module idd_bmu_tb;
     cycle <= cycle + 1;
   end
 
-  logic [31:0] noise = 32'h2545_f491;
+  logic [31:0] idle_random = 32'h2545_f491;
 
   // Xorshift, so that the idle pattern is the same in every simulator.
-  task automatic advance_noise();
-    noise = noise ^ (noise << 13);
-    noise = noise ^ (noise >> 17);
-    noise = noise ^ (noise << 5);
+  task automatic advance_idle_random();
+    idle_random = idle_random ^ (idle_random << 13);
+    idle_random = idle_random ^ (idle_random >> 17);
+    idle_random = idle_random ^ (idle_random << 5);
   endtask
 
   initial begin
@@ -172,12 +172,12 @@ module idd_bmu_tb;
 
     for (int pass = 0; pass < 2; pass++) begin
       for (int step = 0; step < STEPS; step++) begin
-        advance_noise();
-        while (pass == 1 && step > 0 && noise[31:16] % 6 == 0) begin
+        advance_idle_random();
+        while (pass == 1 && step > 0 && idle_random[31:16] % 6 == 0) begin
           in_valid = 1'b0;
-          {in_first, in_last, in_apriori1, in_apriori0, in_sample1, in_sample0} = noise[29:0];
+          {in_first, in_last, in_apriori1, in_apriori0, in_sample1, in_sample0} = idle_random[29:0];
           @(negedge clk);
-          advance_noise();
+          advance_idle_random();
         end
         in_valid = 1'b1;
         in_first = step == 0;

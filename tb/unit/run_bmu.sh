@@ -11,6 +11,14 @@ if [[ -z "${PATTERNS:-}" ]]; then
 else
   patterns=$PATTERNS
 fi
+
+case $patterns in
+  4 | 8 | 16) ;;
+  *)
+    echo "BENCH FAIL no pattern count of 4, 8 or 16 fits $cases/coeffs_A.hex"
+    exit 1
+    ;;
+esac
 build=$root/build/bmu/sim_p$patterns
 
 mkdir -p "$build"
