@@ -1005,6 +1005,41 @@ so no combinational path joins an input and an output of these ports
 output FIFO's registers). An APB input-to-output path has 800 ps, enough for
 the address decode and read multiplexer.
 
+Port drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both modes set the same driving cells and loads, and the sign-off
+configuration holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - Ports
+     - Driving cell
+     - Load
+     - Basis
+   * - ``smp_*``
+     - BUFx4_ASAP7_75t_L
+     - 5 fF
+     - spine flops adjacent to the slice, a few tens of µm of M5
+   * - ``dec_*``
+     - BUFx4_ASAP7_75t_L
+     - 15 fF
+     - the route across the channel to the formatter, about 100 µm
+   * - ``apb_*``, ``rst_n``, ``presetn``, ``scan_*``
+     - BUFx4_ASAP7_75t_L
+     - 10 fF
+     - a shared bus or tester route along the row of slices
+   * - ``clk``, ``pclk``
+     - BUFx8_ASAP7_75t_L
+     - 2 fF
+     - the SoC's clock tree drives the slice's own root buffer
+
+A BUFx4 stands for the output stage of a neighbouring block's register, so
+the input transitions are no better than such a register would give. The loads are estimates from the row of eight slices and are
+revisited when the SoC's floorplan gives real route lengths.
+
 SRAM power
 ~~~~~~~~~~
 

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/idd_slice/base/1_synth.v"
+synth = "build/flow/results/asap7/idd_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/idd_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/idd_slice/base/6_final.gds"
 
@@ -14,6 +14,68 @@ sdc = ["constraints/idd_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/idd_slice_shift.sdc"]
+
+# PORT DRIVERS AND LOADS
+# A BUFx4 of the neighbouring block drives every input; loads follow the
+# route lengths given in the specification, section Port drivers and loads.
+[[timing.port]]
+name = "smp_*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "dec_*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 15
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "apb_*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*_n"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 2
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,95 @@
+# CLOCKS
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 200 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM model has a typical view only, so its own delays carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# MODE
+# The implementation flow leaves scan_en free, so that shift paths get hold repair.
+if {![info exists ::idd_flow_scan_en_free]} {
+  # Scan enable is low in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICALS
+set clock_ports [get_ports {clk pclk}]
+set sample_inputs [get_ports {smp_valid smp_first smp_last smp_data[*]}]
+set decoded_inputs [get_ports dec_ready]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set sample_outputs [get_ports smp_ready]
+set decoded_outputs [get_ports {dec_valid dec_first dec_last dec_parity_errors[*] dec_data[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set reset_inputs [get_ports {rst_n presetn}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y $clock_ports
+
+set_load 2 $clock_ports
+set_load 5 [concat $sample_inputs $sample_outputs]
+set_load 15 [concat $decoded_inputs $decoded_outputs]
+set_load 10 [concat $apb_inputs $apb_outputs]
+set_load 10 [concat $reset_inputs $scan_inputs $scan_outputs]
+
+# SAMPLE AND DECODED PORTS
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+set_input_delay {*}$clk_outside -max 500 $sample_inputs
+set_input_delay {*}$clk_outside -min 0 $sample_inputs
+set_output_delay {*}$clk_outside -max 500 $sample_outputs
+set_output_delay {*}$clk_outside -min 0 $sample_outputs
+
+set_input_delay {*}$clk_outside -max 550 $decoded_inputs
+set_input_delay {*}$clk_outside -min 0 $decoded_inputs
+set_output_delay {*}$clk_outside -max 550 $decoded_outputs
+set_output_delay {*}$clk_outside -min 0 $decoded_outputs
+
+# APB PORTS
+set pclk_outside [at_mean_arrival pclk]
+
+set_input_delay {*}$pclk_outside -max 4500 $apb_inputs
+set_input_delay {*}$pclk_outside -min 0 $apb_inputs
+set_output_delay {*}$pclk_outside -max 4500 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+# RESETS
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+
+# rst_n is asynchronous and enters a two-flop synchronizer in clk, so only the wire to
+# its first stage is bounded, to one clk period.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+# No hold relation exists with an asynchronous source.
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn is asynchronous and enters a two-flop synchronizer in pclk, bounded alike.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
+# No hold relation exists with an asynchronous source.
+set_false_path -hold -from [get_ports presetn]
+
+# CLOCK DOMAIN CROSSINGS
+# clk and pclk are asynchronous. Every crossing is a two-flop synchronizer or a bus
+# that is stable for at least two destination cycles before its synchronized
+# qualifier arrives, so the wire is bounded to one clk period and hold is not timed.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Asynchronous crossing, clk to pclk, carries no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Asynchronous crossing, pclk to clk, bounded as above.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Asynchronous crossing, pclk to clk, carries no hold relation.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

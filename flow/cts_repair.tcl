@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK GATES
+# Each gate joins the nearest leaf net that reaches clk through buffers only,
+# so that its SRAM is clocked with the registers around it.
+proc ungated_clk {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [ungated_clk $net]} {
+    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 962 "no leaf of the clk tree drives registers directly"
+}
+
+foreach name $::sram_clock_gates {
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  lassign $best net distance
+  [$gate findITerm CLK] connect $net
+  utl::info FLW 963 [format "%s on %s, %.1f um from its driver" $name [$net getName] \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which exists only
+# now, so the flow constraints are read again over the propagated clocks.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] idd_slice_flow.sdc]
+set_propagated_clock [all_clocks]
+
+# The flow constraints time the scan ports from the ideal clock edge. Behind a
+# tree of about 390 ps that fails hold on scan_en and every chain's first flop,
+# so the scan ports count from the registers' mean arrival, as in the shift
+# mode's own constraints.
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_outside 0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -max 500 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 500 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$pclk_outside -max 500 [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_outside -max 500 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[7]}]
+estimate_parasitics -placement
+
+# REPAIR AT BOTH CORNERS
+repair_timing_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORT
+source [file join [file dirname [info script]] corner_report.tcl]
+corner_report $::env(REPORTS_DIR)/4_cts_repaired.rpt
+report_design_area

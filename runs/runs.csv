@@ -1,0 +1,7 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+synth-1,synthesis,n/a,n/a,n/a,n/a,n/a,14370
+floorplan-1,floorplan,n/a,n/a,n/a,n/a,n/a,14084
+place-1,detailed placement,33.1,0.0,19.5,0.0118,n/a,13142
+place-2,detailed placement (hook crashed),n/a,n/a,n/a,0.1312,n/a,12717
+place-3,detailed placement,87.7,0.0,20.1,0.1287,n/a,11684
+place-4,detailed placement,65.3,0.0,18.6,0.0948,n/a,11690
