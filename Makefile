@@ -31,9 +31,9 @@ fourstate:
 	bash tests/fourstate/run.sh
 	bash tests/fourstate/run.sh --selftest
 
-# SIGN-OFF FUNCTION GROUP (lock, design, bench, mutants)
+# SIGN-OFF FUNCTION GROUP (lock, design, bench, coverage, mutants)
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FULL SIGN-OFF (outside CI)
 signoff: finish

@@ -99,10 +99,11 @@ if {[dict size $srams] == 6} {
     result "orient $wrapper" [expr {[$inst getOrient] eq $orientation}] \
       "[$inst getOrient], $orientation expected"
     result "band $wrapper" \
-      [expr {[$box yMax] == [$core yMax] && ([$box xMin] - [$core xMin]) % $site == 0 &&
+      [expr {[$core yMax] - [$box yMax] >= 0 && [$core yMax] - [$box yMax] < round(0.048 * $dbu) &&
+             ([$box xMin] - [$core xMin]) % $site == 0 &&
              [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
              [$inst getPlacementStatus] in {FIRM FIXED LOCKED}}] \
-      [format "(%.3f %.3f) flush north, on the site grid" \
+      [format "(%.3f %.3f) flush north within one M4 track, on the site grid" \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     if {$previous ne ""} {
       set gap [expr {([$box xMin] - [[[dict get $srams $previous] getBBox] xMax]) / double($dbu)}]

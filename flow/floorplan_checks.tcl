@@ -25,7 +25,8 @@ foreach sram $srams {
       [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     lappend failures "$name lies outside the core"
   }
-  if {[$box yMax] != [$core yMax]} {
+  # Lowered by less than one M4 track so that its pins sit on the tracks.
+  if {[$core yMax] - [$box yMax] < 0 || [$core yMax] - [$box yMax] >= round(0.048 * $dbu)} {
     lappend failures "$name is not flush with the north core edge"
   }
   if {([$box xMin] - [$core xMin]) % $site_width != 0} {

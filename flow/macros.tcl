@@ -24,6 +24,19 @@ set master [[dict get $srams u_sample_ram0] getMaster]
 set width [$master getWidth]
 set top [expr {[$core yMax] - [$master getHeight]}]
 
+# The SRAM pins are 24 nm squares on M4. The band is lowered by the few nm
+# that put every pin centre on an M4 track, or the router finds no access.
+set m4 [[ord::get_db_tech] findLayer M4]
+set tracks [$block findTrackGrid $m4]
+if {$tracks eq "NULL" || [$tracks getNumGridPatternsY] < 1} {
+  utl::error FLW 904 "no M4 track grid to align the SRAM pins to"
+}
+lassign [$tracks getGridPatternY 0] track_origin track_count track_pitch
+set pin_box [[lindex [[$master findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set misalign [expr {($top + $pin_centre - $track_origin) % $track_pitch}]
+set top [expr {$top - $misalign}]
+
 # An alley of 18.36 um leaves rows of at least 14 um between the 2 um halos.
 # A shorter row beside a macro gets no tap.
 set alley [expr {round(18.36 * $dbu)}]
