@@ -40,6 +40,7 @@ signoff: finish
 	signoff run $(CONFIG) -j $(JOBS)
 
 include flow/flow.mk
+include flow/backend_targets.mk
 
 clean:
 	rm -rf build/*

@@ -855,7 +855,8 @@ logic.
 
 The SRAM macro is 16.72 by 42 µm with all signal pins on its west edge on M4.
 The west SRAM of each pair is mirrored (MY) so that its pins face the alley.
-The macros sit flush with the north core edge, on the placement grid.
+The macros sit at the north core edge, on the placement grid and with their
+pins on the M4 tracks (see Outline).
 
 Halos are 2 µm. Rows narrower than 14 µm beside a macro get no tap cells, so
 every alley that holds cells is at least 18 µm wide between SRAM edges, which
@@ -936,23 +937,35 @@ is within that rate.
 Outline
 ~~~~~~~
 
-The outline is sized from the first synthesis so that standard cells fill 53%
-of the core outside the SRAMs and their halos. The cell area counts every flop
-as its scan flop (SDFHx1, 0.3645 µm², against 0.2916 µm² for DFFHQNx1) and
-counts the tap cells.
+The outline is sized by the floorplan hook from the netlist as it stands at
+the floorplan, after the scan swap, so that standard cells fill 53% of the
+rows outside the SRAMs and their halos. The cell area counts every flop as its
+scan flop (SDFHx1, 0.3645 µm², against 0.2916 µm² for DFFHQNx1) and counts the
+tap cells. The band costs the rows beside six macros and eight halo edges over
+the band's 163 rows. For the netlist of run place-4:
 
 ::
 
-    SRAM area with halos  = 6 x (16.72 + 2 x 2) x (42 + 2) = 5,470 µm²
-    core area             = 5,470 µm² + (scan cell area + tap area) / 0.53
+    rows needed  = 11,828 µm² / (0.53 - 0.0042 taps)        = 22,496 µm²
+    SRAM band    = (6 x 16.72 + 8 x 2) x 163 rows x 0.27 µm  =  5,119 µm²
+    core         = 485 rows x 3,905 sites                    = 210.87 x 130.95 µm
+    die          = 213.03 x 133.11 µm (1.600:1)
 
-Each macro has a halo on three sides, because it sits flush with the north
-edge. The band is 44 µm deep. Its width sets a lower bound on the core width,
-with six macros, three alleys and the middle gap of at least 18 µm each:
+The floorplan then measures 53.1%, and placement 52.0%. The die is larger
+than the plan's 200 x 125 µm because the slice has more cells than planned
+(see Cell counts).
+
+The band is 44 µm deep. Its width sets a lower bound on the core width, with
+six macros, three alleys and the middle gap of at least 18 µm each:
 
 ::
 
     6 x 16.72 + 4 x 18 = 172.3 µm
+
+The SRAMs sit below the north core edge by less than one M4 track (48 nm), so
+that the centre of every 24 nm M4 pin lies on an M4 track. Flush with the
+edge, the pins lay 12 to 30 nm off the tracks and the detailed router found
+no access to them.
 
 The south pins set a second bound on the die width. 83 pins at the pitch and
 offset of the *idd_slice interface* document, section Pin order, span
@@ -962,6 +975,55 @@ offset of the *idd_slice interface* document, section Pin order, span
     16.044 + 82 x 2.016 = 181.4 µm
 
 from the die's west edge.
+
+Cell counts
+~~~~~~~~~~~
+
+The first synthesis (ORFS, hierarchical, LVT, before scan) gave 118,425
+cells at ``PATTERNS`` = 8, against the plan's 51,000. ``PATTERNS`` = 4 came
+nearest the requirements' 50,000, and narrowing the BMU's products (see
+Multiplier widths) removed about 4,300 cells from each of the two scaling stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - First synthesis, 8 patterns
+     - Current, 4 patterns
+   * - ``u_bmu``
+     - 25,000
+     - 71,619
+     - 51,186
+   * - ``u_sova``
+     - 17,000
+     - 35,460
+     - 27,538
+   * - ``u_siso``
+     - 4,000
+     - 4,479
+     - 4,452
+   * - ``u_scheduler``
+     - 1,000
+     - 3,473
+     - 3,448
+   * - ``u_apb_regs``
+     - 3,000
+     - 2,847
+     - 1,819
+   * - input buffer, top and wrappers
+     - 1,000
+     - 547
+     - 547
+   * - Total
+     - 51,000
+     - 118,425
+     - 88,990
+
+The slice stays 1.8 times the requirements' figure. The 32 squares and 32
+inverse-variance products of every step are 24,400 cells after narrowing, and
+the SOVA's 12-step delay line of decisions and metric differences for all
+eight states holds 2,080 flops. Both follow from the plan's architecture.
 
 Port budgets
 ~~~~~~~~~~~~

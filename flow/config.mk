@@ -50,3 +50,6 @@ export MAX_ROUTING_LAYER = M7
 # REPORTS
 # The hooks write the reports that are read, so the stock metrics are skipped.
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(IDD_ROOT)/flow/backend.mk

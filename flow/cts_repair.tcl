@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK GATES
 # Each gate joins the nearest leaf net that reaches clk through buffers only,
-# so that its SRAM is clocked with the registers around it.
+# so that its SRAM is never clocked ahead of the registers around it.
 proc ungated_clk {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {

@@ -8,8 +8,8 @@ set_placement_padding -global \
 detailed_placement
 
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um, and the tree is routed on
-# M5 and up, where it is 19.
+# The platform estimates clock wires at 51 ohm/um, as on the lowest layers.
+# The tree is sized for wires on M5 (19 ohm/um) instead.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK GATES

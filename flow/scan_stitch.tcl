@@ -1,11 +1,3 @@
-# Eight chains, stitched by location on a placed netlist. Chains 0 to 6 take the
-# clk domain in seven bands from north to south, chain 7 takes the pclk domain.
-#
-# SDFH has only QN, so SI of each flop joins QN of the one before and no
-# inverter is inserted. The shift inverts at every stage: after a full shift the
-# bit at position k (from 0 at scan_in) holds scan_in inverted k + 1 times, and
-# scan_out is the last QN. The chain file records this for the shift test.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -189,6 +181,9 @@ lappend chains [chain_order $band]
 lappend chains [chain_order [scan_units [dict get $domains pclk]]]
 
 # STITCH
+# SDFH has only QN, so SI of each flop joins QN of the one before, without an
+# inverter. The shift therefore inverts at every stage, and the chain file
+# states the rule for the shift test.
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 
@@ -197,11 +192,10 @@ proc pin_y {bterm} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set chain_file_name [expr {[info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) :
-                           "$::env(RESULTS_DIR)/scan_chains.txt"}]
+set chain_file_name $::env(RESULTS_DIR)/scan_chains.txt
 set chain_file [open $chain_file_name w]
 puts $chain_file "# chain position flop clock"
-puts $chain_file "# Bit k of a chain, counted from scan_in, holds scan_in inverted k + 1 times after the shift, and scan_out is QN of the last flop."
+puts $chain_file "# Flop k of a chain of N (from 0 at scan_in) stores the scan_in bit inverted k times, and its own value leaves at scan_out inverted N - k times."
 
 set index 0
 foreach chain $chains {

@@ -5,3 +5,8 @@ place-1,detailed placement,33.1,0.0,19.5,0.0118,n/a,13142
 place-2,detailed placement (hook crashed),n/a,n/a,n/a,0.1312,n/a,12717
 place-3,detailed placement,87.7,0.0,20.1,0.1287,n/a,11684
 place-4,detailed placement,65.3,0.0,18.6,0.0948,n/a,11690
+cts-1,clock tree (stopped in hold repair),-0.7,-0.9,-346.7,n/a,n/a,13549
+route-1,clock tree,58.2,0.0,4.3,n/a,n/a,12381
+route-1,global route (detailed route stopped),n/a,0.0,10.0,0,n/a,12417
+route-2,detailed route first pass (running),n/a,n/a,n/a,0,27118,12417
+place-5,detailed placement,79.2,0.0,20.0,0.0996,n/a,11682

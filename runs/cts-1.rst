@@ -1,5 +1,5 @@
-Clock tree on the first placed netlist: scan port hold
-======================================================
+cts-1: scan port hold after the tree
+====================================
 
 We built the clock tree on the placed database of the netlist before the BMU
 was narrowed (10,054 scan flops), to bring up the scan stitch and the tree
