@@ -47,7 +47,7 @@ Closed:
 Open:
 - The slice synthesizes to 88,990 cells, not the requirements' 50,000. The
   branch-metric unit alone takes about 51,000 (its 32 squares and 32
-  inverse-variance products per cycle), and the SOVA about 27,500. Both
+  inverse-variance products per cycle), and the SOVA about 27,500. The BMU's
   multiplier widths were narrowed to what the model's error rate needs
   (specification, Multiplier widths), and `PATTERNS` is 4, the setting
   nearest the target. The outline is sized from this netlist.
@@ -56,7 +56,10 @@ Open:
   the clock tree and routed globally with no overflow and no setup or hold
   violation at either corner (estimated parasitics), then stopped in detailed
   routing on SRAM pins that lay off the M4 tracks. place-5 fixes their
-  placement; detailed routing of the whole design (M2 congestion), the SRAM
+  placement, and route-3 on it reached global route with setup +12.9 ps at the
+  slow corner and hold +7.1 ps at the fast corner, and its detailed routing
+  passed 30% of the first iteration without the SRAM pin errors before it was
+  stopped. Detailed routing of the whole design (M2 congestion), the SRAM
   clock latency, GDS, the scan shift simulation and the full `make signoff`
   run are open. `signoff/pending` lists the project's own misses.
 
