@@ -3,7 +3,7 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/idd_slice.toml
 
-.PHONY: all ci test model-test cases units bench fourstate function signoff clean
+.PHONY: all ci test model-test cases units bench fourstate function signoff own-checks scan-shift check-final latency clean
 
 all: ci
 
@@ -36,8 +36,30 @@ function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FULL SIGN-OFF (outside CI)
-signoff: finish
-	signoff run $(CONFIG) -j $(JOBS)
+# The sign-off command judges the layout, and the project's own checks cover
+# what it does not measure. Every check runs even when an earlier one fails.
+signoff: views
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# PROJECT'S OWN CHECKS ON THE FINAL LAYOUT
+own-checks: scan-shift fourstate check-final latency
+
+scan-shift:
+	bash tests/scan/run.sh
+	bash tests/scan/run.sh --selftest
+
+check-final:
+	cd $(FLOW_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=flow/config.mk \
+	  PLACED_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  openroad -no_init -exit -threads 8 flow/check_floorplan.tcl
+
+# The workload run holds five codewords back to back at full rate, each within
+# the latency bound, and the other bench runs come with it.
+latency:
+	bash tb/run_bench.sh
 
 include flow/flow.mk
 include flow/backend_targets.mk

@@ -20,5 +20,8 @@ $(BACKEND_STEPS): export CORNERS = slow fast
 export POST_GLOBAL_ROUTE_TCL = $(IDD_ROOT)/flow/route_report.tcl
 
 # FINISHING
+# The kit has no layout for its fakeram SRAMs, so the GDS keeps an empty cell
+# under that name.
+export GDS_ALLOW_EMPTY = DFFHQN[VH][24].*|fakeram_256x64
 export PRE_FINAL_REPORT_TCL = $(IDD_ROOT)/flow/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(IDD_ROOT)/flow/final_timing.tcl

@@ -35,7 +35,7 @@ proc std_cell_area {block} {
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "BLOCK"} {
+    if {[$master getType] ni {BLOCK CORE_SPACER}} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
@@ -255,7 +255,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[[$inst getMaster] getType] in {BLOCK CORE_SPACER CORE_WELLTAP}} {
     continue
   }
   incr cells

@@ -1,8 +1,10 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK GATES
-# Each gate joins the nearest leaf net that reaches clk through buffers only,
-# so that its SRAM is never clocked ahead of the registers around it.
+# Each gate joins the nearest net one level above the register leaves, so that
+# the gate's own delay takes the place of a leaf buffer. Hung on a leaf, an
+# ICGx1 with the 26 fF SRAM clock pin clocked the SRAMs 135 ps after their
+# registers, and hold repair put about 17 buffers in front of every SRAM input.
 proc ungated_clk {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -17,40 +19,50 @@ proc ungated_clk {net} {
   return 0
 }
 
-set leaves {}
+set taps {}
 set seen [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $seen $net]} {
+  set leaf [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen $leaf]} {
     continue
   }
-  dict set seen $net 1
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [ungated_clk $net]} {
-    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  dict set seen $leaf 1
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![ungated_clk $leaf]} {
+    continue
   }
+  set tap [[[$driver getInst] findITerm A] getNet]
+  set tap_driver [$tap getFirstOutput]
+  if {$tap_driver eq "NULL" || [dict exists $seen $tap]} {
+    continue
+  }
+  dict set seen $tap 1
+  lappend taps [list $tap {*}[[$tap_driver getInst] getLocation]]
 }
-if {[llength $leaves] == 0} {
-  utl::error FLW 962 "no leaf of the clk tree drives registers directly"
+if {[llength $taps] == 0} {
+  utl::error FLW 962 "no buffered net of the clk tree drives register leaves"
 }
 
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach name $::sram_clock_gates {
   set gate [$block findInst $name]
+  $gate swapMaster $gate_master
   lassign [$gate getLocation] x y
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
       set best [list $net $distance]
     }
   }
   lassign $best net distance
   [$gate findITerm CLK] connect $net
-  utl::info FLW 963 [format "%s on %s, %.1f um from its driver" $name [$net getName] \
+  utl::info FLW 963 [format "%s (%s) on %s, %.1f um from its driver" $name \
+    [$gate_master getName] [$net getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 

@@ -80,6 +80,36 @@ load_ff = 2
 [[macro]]
 name = "fakeram_256x64"
 
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta"]
+modes = ["func"]
+reason = "compute reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.meta"]
+modes = ["func"]
+reason = "register-file reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_request", "u_apb_regs.u_commit.commit_acknowledge", "u_apb_regs.u_commit.need_commit", "u_apb_regs.u_status.status_request", "u_apb_regs.status_acknowledge"]
+reason = "request and acknowledge levels of the commit and status handshakes, and the NEED_COMMIT level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.taps", "u_apb_regs.g_pattern[*].pattern"]
+reason = "staging registers, which software must not write while a commit is pending; the holding set loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_status.snapshot_*"]
+reason = "status snapshot, loaded only while no request is out and held until the acknowledge returns; the APB copies load on the synchronized request"
+
 [power]
 workload = "test=workload"
 
