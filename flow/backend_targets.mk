@@ -1,20 +1,24 @@
-# ORFS tracks none of these hooks, so a newer one restarts the stage that reads it.
-BACKEND_CTS_HOOKS = $(addprefix $(FLOW_ROOT)/flow/, backend.mk scan_stitch.tcl cts_setup.tcl cts_repair.tcl)
-BACKEND_FINISH_HOOKS = $(addprefix $(FLOW_ROOT)/flow/, final_setup.tcl final_timing.tcl)
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/idd_slice/base
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
+  backend.mk scan_stitch.tcl cts_setup.tcl cts_repair.tcl corner_report.tcl)
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha1 $(FLOW_ROOT)/flow/route_report.tcl
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha1 $(addprefix $(FLOW_ROOT)/flow/, final_setup.tcl final_timing.tcl)
 
 .PHONY: cts route finish
 
 cts: place
-	@$(call restart_if_newer,$(FLOW_RESULTS)/4_1_cts.odb,$(BACKEND_CTS_HOOKS))
+	@$(call stage,keep,cts,4_,$(FLOW_CTS_INPUTS))
 	$(FLOW_MAKE) cts
+	@$(call stage,save,cts,4_,$(FLOW_CTS_INPUTS))
 
 route: cts
+	@$(call stage,keep,route,5_,$(FLOW_ROUTE_INPUTS))
 	$(FLOW_MAKE) route
+	@$(call stage,save,route,5_,$(FLOW_ROUTE_INPUTS))
 
 finish: route
-	@$(call restart_if_newer,$(FLOW_LOGS)/6_report.log,$(BACKEND_FINISH_HOOKS))
+	@$(call stage,keep,finish,6_,$(FLOW_FINISH_INPUTS))
 	$(FLOW_MAKE) finish
+	@$(call stage,save,finish,6_,$(FLOW_FINISH_INPUTS))
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, constraints by mode and a timing model at

@@ -14,27 +14,32 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # ORFS tracks neither the constraints read by the flow SDC nor the settings and
-# hooks, so a newer one restarts the first stage that reads it. A change to the
-# synthesis settings needs flow-clean.
-FLOW_CONSTRAINTS = $(FLOW_ROOT)/flow/idd_slice_flow.sdc $(FLOW_ROOT)/constraints/idd_slice_func.sdc
-FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(addprefix $(FLOW_ROOT)/flow/, \
+# hooks, and it goes by dates. Each stage is kept or redone by the content of
+# its inputs, the previous stage's stamp among them.
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/flow/flow.mk \
+  $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/idd_slice_flow.sdc $(FLOW_ROOT)/constraints/idd_slice_func.sdc
+FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
   floorplan.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl floorplan_checks.tcl)
-FLOW_PLACE_HOOKS = $(FLOW_ROOT)/flow/place_checks.tcl
-restart_if_newer = if [ -e $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]; then rm -f $(1); fi
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha1 $(FLOW_ROOT)/flow/place_checks.tcl
+stage = bash $(FLOW_ROOT)/flow/stage.sh $(1) $(FLOW_WORK) $(2) $(3) $(4)
 
 .PHONY: synth floorplan place early check-floorplan flow-clean picture
 
 synth:
-	@$(call restart_if_newer,$(FLOW_RESULTS)/1_synth.odb,$(FLOW_CONSTRAINTS))
+	@$(call stage,keep,synth,1_,$(FLOW_SYNTH_INPUTS))
 	$(FLOW_MAKE) synth
+	@$(call stage,save,synth,1_,$(FLOW_SYNTH_INPUTS))
 
 floorplan: synth
-	@$(call restart_if_newer,$(FLOW_RESULTS)/2_1_floorplan.odb,$(FLOW_SETTINGS))
+	@$(call stage,keep,floorplan,2_,$(FLOW_FLOORPLAN_INPUTS))
 	$(FLOW_MAKE) floorplan
+	@$(call stage,save,floorplan,2_,$(FLOW_FLOORPLAN_INPUTS))
 
 place: floorplan
-	@$(call restart_if_newer,$(FLOW_RESULTS)/3_5_place_dp.odb,$(FLOW_PLACE_HOOKS))
+	@$(call stage,keep,place,3_,$(FLOW_PLACE_INPUTS))
 	$(FLOW_MAKE) place
+	@$(call stage,save,place,3_,$(FLOW_PLACE_INPUTS))
 
 early: place
 	signoff run signoff/idd_slice.toml --early $(FLOW_RESULTS)/3_place.odb

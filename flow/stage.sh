@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# usage: stage.sh keep|save WORK STAGE PREFIX INPUT...
+#
+# ORFS restarts a stage when an input's date is newer than its results, and a
+# fresh checkout dates every file anew. A stage here is kept when its inputs'
+# content equals that of its last good run: keep then dates the stage's results
+# after the checkout, and otherwise removes them so that ORFS redoes the stage.
+set -eu
+action=$1
+work=$2
+stage=$3
+prefix=$4
+shift 4
+
+stamp=$work/stamps/$stage.sha1
+sum=$(cat "$@" | sha1sum | cut -d ' ' -f 1)
+results=$work/results/asap7/idd_slice/base
+logs=$work/logs/asap7/idd_slice/base
+reports=$work/reports/asap7/idd_slice/base
+
+case $action in
+  keep)
+    mapfile -t outputs < <(ls -d "$results/$prefix"* "$logs/$prefix"* "$reports/$prefix"* 2> /dev/null | sort)
+    if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ] && [ ${#outputs[@]} -gt 0 ]; then
+      if [ "$stage" = synth ] && [ -d "$work/objects" ]; then
+        find "$work/objects" -exec touch {} +
+      fi
+      for output in "${outputs[@]}"; do
+        touch "$output"
+      done
+      echo "stage $stage: inputs unchanged, ${#outputs[@]} results kept"
+    else
+      rm -f "$stamp" "$results/$prefix"*
+      echo "stage $stage: inputs changed or not built, stage redone"
+    fi
+    ;;
+  save)
+    mkdir -p "$work/stamps"
+    echo "$sum" > "$stamp"
+    ;;
+  *)
+    echo "stage.sh: unknown action $action"
+    exit 2
+    ;;
+esac
