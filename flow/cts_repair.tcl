@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 # Each gate joins the nearest net one level above the register leaves, so that
 # the gate's own delay takes the place of a leaf buffer. Hung on a leaf, an
 # ICGx1 with the 26 fF SRAM clock pin clocked the SRAMs 135 ps after their
-# registers, and hold repair put about 17 buffers in front of every SRAM input.
+# registers, and hold repair put about 14 buffers in front of every SRAM input.
 proc ungated_clk {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {

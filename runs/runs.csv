@@ -11,3 +11,5 @@ route-1,global route (detailed route stopped),n/a,0.0,10.0,0,n/a,12417
 route-2,detailed route first pass (running),n/a,n/a,n/a,0,27118,12417
 place-5,detailed placement,79.2,0.0,20.0,0.0996,n/a,11682
 route-3,global route (detailed route stopped at session end),12.9,0.0,7.1,0,n/a,12349
+route-4,global route,12.9,0.0,7.1,0,n/a,12277
+route-4,detailed route first iteration (stopped),n/a,n/a,n/a,0,26289,12277

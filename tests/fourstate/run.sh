@@ -19,23 +19,8 @@ out=build/fourstate
 mkdir -p "$out"
 
 # TOOLS AND KIT FILES
-for tool in iverilog vvp timeout python3; do
-  if ! command -v "$tool" > /dev/null; then
-    echo "CHECK FAIL $tool is not installed"
-    exit 1
-  fi
-done
-
-# Icarus 12 cannot build the BMU, whose coefficient offsets mix continuous and
-# clocked assignments to words of one array.
-version=$(iverilog -V 2>&1 | head -n 1)
-case "$version" in
-  "Icarus Verilog version 1"[3-9]*) ;;
-  *)
-    echo "CHECK FAIL Icarus Verilog 13 or later is needed, $(command -v iverilog) is \"$version\""
-    exit 1
-    ;;
-esac
+source tests/require_tools.sh
+require_tools iverilog vvp timeout python3
 
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
