@@ -67,6 +67,23 @@ set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 4500 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
+# SCAN PORTS
+# The scan ports carry no function, but each chain's last flop drives its
+# scan_out in this mode too. Chains 0 to 6 belong to clk and chain 7 to pclk,
+# and all of them get the sample port's budget.
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay {*}$clk_outside -max 500 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 500 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+
+set_input_delay {*}$pclk_outside -max 500 [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_outside -max 500 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[7]}]
+
 # RESETS
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]

@@ -896,9 +896,13 @@ Clock tree
 ~~~~~~~~~~
 
 The clock tree is built with clock wires estimated on M5. Each SRAM clock is
-gated separately, only on access cycles. The SRAM clock gates are
-attached to the register tree after clock tree synthesis, at the latency of
-the registers that talk to the SRAM, so that the SRAMs are not clocked early.
+gated separately, only on access cycles. The SRAM clock gates are kept off the
+clock while the tree is built, because the tree builder would give the SRAMs a
+tree of their own and clock them early. After the tree, each gate becomes an
+ICGx4 and joins the nearest net that drives register leaf buffers, so that the
+gate's delay takes the place of a leaf buffer. The SRAMs are then clocked
+about 60 ps after the registers around them at the fast corner (run route-4),
+and their 50 ps hold requirement takes about five hold buffers on each input.
 
 Cells are LVT. SLVT is used only where a path needs it, on at most 32% of all
 cells, to hold the leakage budget of eight slices.

@@ -1,9 +1,10 @@
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
   backend.mk scan_stitch.tcl cts_setup.tcl cts_repair.tcl corner_report.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha1 $(FLOW_ROOT)/flow/route_report.tcl
-FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha1 $(addprefix $(FLOW_ROOT)/flow/, final_setup.tcl final_timing.tcl)
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
+  final_setup.tcl eco_swap.tcl eco_search.tcl final_timing.tcl)
 
-.PHONY: cts route finish
+.PHONY: cts route finish views picture-routed
 
 cts: place
 	@$(call stage,keep,cts,4_,$(FLOW_CTS_INPUTS))
@@ -25,7 +26,6 @@ finish: route
 # each corner, in build/views. Each timing model is written in a session of its own.
 VIEWS = $(FLOW_ROOT)/build/views
 
-.PHONY: views
 views: finish
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
@@ -36,3 +36,7 @@ views: finish
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/idd_slice.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/idd_slice.spef
 	cp $(FLOW_ROOT)/constraints/idd_slice_func.sdc $(FLOW_ROOT)/constraints/idd_slice_shift.sdc $(VIEWS)/
+
+# ROUTED LAYOUT PICTURE
+picture-routed: finish
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_PNG=$(FLOW_ROOT)/runs/routed.png klayout -zz -r $(FLOW_ROOT)/flow/layout_picture.py

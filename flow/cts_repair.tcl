@@ -73,23 +73,6 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] idd_slice_flow.sdc]
 set_propagated_clock [all_clocks]
 
-# The flow constraints time the scan ports from the ideal clock edge. Behind a
-# tree of about 390 ps that fails hold on scan_en and every chain's first flop,
-# so the scan ports count from the registers' mean arrival, as in the shift
-# mode's own constraints.
-set clk_outside [at_mean_arrival clk]
-set pclk_outside [at_mean_arrival pclk]
-set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$clk_outside 0 [get_ports scan_en]
-set_input_delay {*}$clk_outside -max 500 $clk_scan_inputs
-set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_outside -max 500 $clk_scan_outputs
-set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
-set_input_delay {*}$pclk_outside -max 500 [get_ports {scan_in[7]}]
-set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$pclk_outside -max 500 [get_ports {scan_out[7]}]
-set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[7]}]
 estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS

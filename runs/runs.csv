@@ -13,3 +13,9 @@ place-5,detailed placement,79.2,0.0,20.0,0.0996,n/a,11682
 route-3,global route (detailed route stopped at session end),12.9,0.0,7.1,0,n/a,12349
 route-4,global route,12.9,0.0,7.1,0,n/a,12277
 route-4,detailed route first iteration (stopped),n/a,n/a,n/a,0,26289,12277
+route-5,global route (layer adjustments),2.1,0.0,9.5,0,n/a,12275
+release-1,final (make signoff; SIGNOFF FAIL on 5 checks),32.0,0.0,-1.3,0,0,12277
+route-6,global route (slew margin 10%),12.9,0.0,7.1,0,n/a,12278
+eco-1,hold and slew ECO by buffers (detailed route stopped),n/a,n/a,n/a,0,n/a,n/a
+eco-2,final (hold ECO by RVT swaps; lvs gds/wires fail),32.0,0.0,5.0,0,0,12277
+eco-3,final (hold ECO by RVT swaps; SIGNOFF FAIL on rtl and electrical),32.0,0.0,5.0,0,0,12277

@@ -2,10 +2,14 @@ include = "signoff/idd_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder; -D work=FOLDER judges another run of the flow.
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/idd_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/idd_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/idd_slice/base/6_final.gds"
+synth = "$work/results/asap7/idd_slice/base/1_2_yosys.v"
+odb = "$work/results/asap7/idd_slice/base/6_final.odb"
+gds = "$work/results/asap7/idd_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -56,6 +60,17 @@ name = "scan_*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# In the functional mode the scan ports get the sample port's budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -79,6 +94,12 @@ load_ff = 2
 
 [[macro]]
 name = "fakeram_256x64"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two byte-offset bits of the APB address are not decoded"
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
