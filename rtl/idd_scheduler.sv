@@ -328,7 +328,9 @@ module idd_scheduler (
   logic        sova_take;
   logic        write_load;
   logic        write_pending;
-  logic [63:0] write_word;
+  logic [55:0] sova_bits;
+  logic [55:0] siso_bits;
+  logic [55:0] write_bits;
   logic [8:0]  write_group;
 
   assign sova_take = sova_valid && sova_pass;
@@ -347,7 +349,7 @@ module idd_scheduler (
 
   always_ff @(posedge clk) begin
     if (write_load) begin
-      write_word <= sova_take ? sova_word : siso_word;
+      write_bits <= sova_take ? sova_bits : siso_bits;
       write_group <= sova_take ? sova_group : siso_group;
       write_final <= sova_take ? sova_done : siso_last;
     end
@@ -359,8 +361,16 @@ module idd_scheduler (
   assign ext_we[1] = write_now && write_group[0];
   assign ext_addr0 = ext_read ? read_group[8:1] : write_group[8:1];
   assign ext_addr1 = ext_addr0;
-  assign ext_wdata0 = write_word;
-  assign ext_wdata1 = write_word;
+  // Bit 7 of every extrinsic byte is always 0, so it is not registered.
+  // Synthesis turns a register that only loads 0 into a constant, and the
+  // netlist would then differ from the RTL's power-up state.
+  for (genvar s = 0; s < 8; s++) begin : gen_write_byte
+    assign sova_bits[7*s +: 7] = sova_word[8*s +: 7];
+    assign siso_bits[7*s +: 7] = siso_word[8*s +: 7];
+    assign ext_wdata0[8*s +: 8] = {1'b0, write_bits[7*s +: 7]};
+  end
+
+  assign ext_wdata1 = ext_wdata0;
 
   // OUTPUT PACKING
   logic        beat_valid;
