@@ -8,60 +8,81 @@ SoC places eight slices in a row along its sample spine. The slice holds
 six 256x64 SRAMs (two sample banks and one extrinsic memory), an APB3
 register file and full scan.
 
-![Placed layout of idd_slice](runs/placed.png)
+![Routed layout of idd_slice](runs/routed.png)
 
-The picture is the placed database of run place-5 (die 213.03 x 133.11 µm),
-with the SRAM band along the north edge, the APB and scan pins on the west
-edge and both wide buses on the south edge.
+The picture is the final layout of run eco-3 (die 213.03 x 133.11 µm), with
+the SRAM band along the north edge, the APB and scan pins on the west edge and
+both wide buses on the south edge.
 
-Every figure below comes from the CI run of commit fe1f5fe (run place-5 and
-the sign-off function group), unless the row names another run.
+The slice is not signed off. The full pass reached GDS and ran the sign-off
+command in both modes at SS, TT and FF. Run release-1 is `make signoff` on a
+clean checkout of commit 0809a00. Run eco-3 is the hold ECO of commit d811658
+(`flow/eco_swap.tcl`), run by hand on release-1's routed database and judged
+by the sign-off command again with the constraints and configuration of that
+commit. The figures below come from eco-3 unless a row names another run.
 
 ## Targets
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, setup 40 ps, hold 8 ps | placed: WNS +79.2 ps, TNS 0, hold +20.0 ps (ideal clocks) | place-5 | met at placement; routed timing open |
-| APB clock | 10 ns, setup 200 ps | placed: WNS +310.9 ps | place-5 | met at placement |
-| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | counted from the mean clock arrival | early sign-off: sdc 21/21, constrained 19/19, exceptions 3/3 | place-5 early run | constraints pass; slack after routing open |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, setup 40 ps, hold 8 ps | setup WNS +32.0 ps (SS), hold WNS +5.0 ps (FF), both modes, extracted | eco-3 | met |
+| APB clock | 10 ns, setup 200 ps | inside the slack check above, whose worst setup over both clocks is +32.0 ps | eco-3 | met |
+| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` (port skew 61.9 ps of 62.5) | eco-3 | met |
 | Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles, worst of five back to back | bench `+test=workload` | met |
 | Throughput | at least 380 Mb/s | 389.4 Mb/s | bench `+test=workload` | met |
-| Starting utilization | 53% of the rows outside SRAMs and halos | 53.1% at the floorplan, 52.0% placed | place-5 | met |
-| SLVT share | at most 32% of cells | 0% (LVT only) | place-5 | met at placement |
-| Cell count | about 50,000 | 88,990 at synthesis | place-5 synthesis | missed, see below |
-| Static IR drop | at most 3% per rail | not measured | | open |
-| Sign-off | SIGNOFF PASS | not run on a routed database | | open |
+| Starting utilization | 53% of the rows outside SRAMs and halos | 53.1% at the floorplan | release-1 | met |
+| SLVT share | at most 32% of cells | 0.0% of 90,641 cells | eco-3 | met |
+| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.80% (5.6 mV), VSS 0.96% (6.74 mV) at 31.25 mW on the workload | eco-3 | met (SRAM power is an estimate) |
+| Cell count | about 50,000 | 88,984 at synthesis, 90,641 placed and routed | release-1 | missed |
+| Slew, capacitance, fanout | Liberty limits | one pin at 0.3234 ns against 0.32 ns (SS) | eco-3 | missed, flow fix in route-6 |
+| Netlist against RTL | sign-off `rtl` | 16 differences at power-up on SRAM write data | release-1, eco-3 | missed, RTL fixed after the layout |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, rtl and electrical fail (both now listed in `signoff/pending`) | eco-3 | open |
 
 ## What is closed and what is open
 
 Closed:
 - All six units and the top are in the RTL at full size. The self-checking
   testbench (12 runs) decodes every codeword bit exact against the reference
-  model, and the sign-off tool's `bench`, `coverage` (100% of lines and
-  branches) and `mutants` (30 of 30 over all modules, 19 of 20 in control
-  logic) checks pass on the RTL.
-- The flow places the full design on the designed floorplan in CI, with the
-  placed slow-corner WNS of `clk` at +79.2 ps (goal: no worse than -62 ps).
-  The early sign-off run and the floorplan check pass on the placed database.
+  model. Sign-off's `bench`, `gatesim` (every run on both netlists),
+  `coverage` (100% of lines and branches) and `mutants` (30 of 30 over all
+  modules, 19 of 20 in control logic) pass.
+- `make signoff` ran end to end on a clean checkout (release-1): RTL to GDS in
+  2 h 22 min on 8 threads, detailed routing converged to no violation in seven
+  iterations, then the sign-off command and the project's own checks.
+- On the ECO's layout (eco-3) sign-off passes setup, hold, pulse width and
+  port skew in both modes at SS, TT and FF on its own extraction, and
+  equivalence, crossings (7 of 7), routing, DRC, LVS, grid, power, IR drop,
+  placement, macros and structure.
+- The project's own checks pass on the final layout: the scan shift through
+  all eight chains (`tests/scan`, with its self-test), the four-state reset
+  check, the floorplan, pin and SLVT checks (`make check-final`) and the
+  latency runs of the bench.
+- Coverage runs in CI with the rest of the function group.
 
 Open:
-- The slice synthesizes to 88,990 cells, not the requirements' 50,000. The
+- Not signed off. On eco-3, `electrical` fails on one slew of 0.3234 ns
+  against 0.32 ns at SS (the `scan_en` fanout), and `rtl` fails on 16
+  power-up differences at the extrinsic SRAMs' write data. The flow now keeps
+  a 10% slew margin (route-6) and the RTL no longer registers the constant bit
+  (freeze commit below), but neither has been through a full run.
+  `signoff/pending` lists every miss with its figure.
+- The ECO of eco-3 was run by hand from release-1's database, so `make
+  signoff` has not yet run end to end with the ECO, the slew margin, the
+  scan-port constraints and the frozen RTL together. That run is next.
+- The clk port skew is 61.9 ps against a limit of 62.5 ps (eco-3).
+- The slice synthesizes to 88,984 cells, not the requirements' 50,000. The
   branch-metric unit alone takes about 51,000 (its 32 squares and 32
   inverse-variance products per cycle), and the SOVA about 27,500. The BMU's
   multiplier widths were narrowed to what the model's error rate needs
   (specification, Multiplier widths), and `PATTERNS` is 4, the setting
   nearest the target. The outline is sized from this netlist.
-- No routed database exists yet, so nothing is signed off. The first
-  back-end pass (runs route-1 and route-2) stitched eight scan chains, built
-  the clock tree and routed globally with no overflow and no setup or hold
-  violation at either corner (estimated parasitics), then stopped in detailed
-  routing on SRAM pins that lay off the M4 tracks. place-5 fixes their
-  placement, and route-3 on it reached global route with setup +12.9 ps at the
-  slow corner and hold +7.1 ps at the fast corner, and its detailed routing
-  passed 30% of the first iteration without the SRAM pin errors before it was
-  stopped. Detailed routing of the whole design (M2 congestion), the SRAM
-  clock latency, GDS, the scan shift simulation and the full `make signoff`
-  run are open. `signoff/pending` lists the project's own misses.
+
+## RTL freeze
+
+The RTL is frozen at commit 67d86c2. Its last change stops registering bit 7
+of the extrinsic write word, which is always 0, after sign-off's `rtl` check
+found that synthesis had made those register bits constants (run release-1).
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Running
 
@@ -70,9 +91,9 @@ The test command that CI runs is:
     make ci
 
 It runs the model's tests, the unit benches, the four-state reset check, the
-sign-off tool's function group (`lock`, `design`, `bench`, `mutants`), the
-flow through placement, the early sign-off run on the placed database and the
-floorplan check. Other targets:
+sign-off tool's function group (`lock`, `design`, `bench`, `coverage`,
+`mutants`), the flow through placement, the early sign-off run on the placed
+database and the floorplan check. Other targets:
 
 | Target | Result |
 |---|---|
@@ -82,8 +103,11 @@ floorplan check. Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow into `build/flow` |
 | `make early`, `make check-floorplan` | early sign-off and floorplan targets on the placed database |
 | `make picture` | `runs/placed.png` from the placed database |
-| `make cts`, `make route`, `make finish` | scan chains and clock tree, routing, fill and GDS (outside CI) |
-| `make signoff` | the full sign-off run (outside CI) |
+| `make cts`, `make route`, `make finish` | scan chains and clock tree, routing, hold ECO, fill and GDS (outside CI) |
+| `make views` | GDS, LEF, netlist, SPEF, SDCs and SS and FF timing models in `build/views` |
+| `make picture-routed` | `runs/routed.png` from the final layout |
+| `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 3 h 30 min) |
+| `make scan-shift`, `make check-final`, `make latency` | the project's own checks on the final layout |
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform
@@ -97,7 +121,7 @@ Icarus Verilog 13 and Python 3 with NumPy and pytest.
 | `rtl/` | SystemVerilog, one module per file; top `idd_slice` |
 | `tb/` | top-level testbench (`tb/README.rst` lists the runs) and unit benches |
 | `model/` | bit-exact reference model, vector generator and its tests |
-| `tests/` | generated vectors (`tests/cases/`) and the four-state check |
+| `tests/` | generated vectors (`tests/cases/`), the four-state check and the scan shift simulation |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS configuration and hooks (`flow/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
