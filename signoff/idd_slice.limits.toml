@@ -55,3 +55,9 @@ min = 380
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8600
+
+# Outline at RTL freeze: 53% starting utilization of the rows left by the
+# SRAMs and their halos gives a die of 213.03 x 133.11 um (28,356 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 28400
