@@ -3,12 +3,21 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/idd_slice.toml
 
-.PHONY: all ci test model-test cases units bench fourstate function signoff own-checks scan-shift check-final latency clean
+.PHONY: all ci ci-function ci-layout test model-test cases units bench fourstate formal function signoff own-checks scan-shift check-final latency clean
 
 all: ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test units fourstate function place early check-floorplan
+# The simulation checks and the flow through placement share no file, so they
+# run side by side, each in its own order. Output is kept per group.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j1 model-test units fourstate formal function
+
+ci-layout:
+	$(MAKE) -j1 place early check-floorplan
 
 test: ci
 
@@ -25,6 +34,11 @@ units:
 
 bench:
 	bash tb/run_bench.sh
+
+# PROOF THAT THE PACKER-START MUTANT IS EQUIVALENT
+formal:
+	bash tests/formal/run.sh
+	bash tests/formal/run.sh --selftest
 
 # FOUR-STATE RESET CHECK
 fourstate:

@@ -109,7 +109,8 @@ Units
        interrupt, crossings
      - 3,000
 
-The planned total is about 51,000 cells before scan. The idd_siso is
+The first estimate was about 51,000 cells before scan. The first synthesis
+corrected the planned size to about 89,000 cells (see Cell counts). The idd_siso is
 instantiated inside the idd_scheduler. SRAMs, clock gates and synchronizers sit behind the
 wrappers ``idd_sram``, ``idd_clock_gate`` and ``idd_sync``.
 
@@ -941,19 +942,22 @@ is within that rate.
 Outline
 ~~~~~~~
 
-The outline is sized by the floorplan hook from the netlist as it stands at
-the floorplan, after the scan swap, so that standard cells fill 53% of the
-rows outside the SRAMs and their halos. The cell area counts every flop as its
-scan flop (SDFHx1, 0.3645 µm², against 0.2916 µm² for DFFHQNx1) and counts the
-tap cells. The band costs the rows beside six macros and eight halo edges over
-the band's 163 rows. For the netlist of run place-4:
+The outline is fixed at RTL freeze and written as constants in the floorplan
+hook, so that eight slices in a row keep one size when a repair step adds
+buffers. It was sized from the frozen netlist after the scan swap, so that
+standard cells fill 53% of the rows outside the SRAMs and their halos. The
+cell area counts every flop as its scan flop (SDFHx1, 0.3645 µm², against
+0.2916 µm² for DFFHQNx1) and counts the tap cells. The band costs the rows
+beside six macros and eight halo edges over the band's 163 rows. The CI
+floorplan check measures the utilization of each run against 53% again. For
+the netlist of run place-4:
 
 ::
 
     rows needed  = 11,828 µm² / (0.53 - 0.0042 taps)        = 22,496 µm²
     SRAM band    = (6 x 16.72 + 8 x 2) x 163 rows x 0.27 µm  =  5,119 µm²
     core         = 485 rows x 3,905 sites                    = 210.87 x 130.95 µm
-    die          = 213.03 x 133.11 µm (1.600:1)
+    die          = 213.03 x 133.11 µm (1.600:1), 28,356 µm²
 
 The floorplan then measures 53.1%, and placement 52.0%. The die is larger
 than the plan's 200 x 125 µm because the slice has more cells than planned
@@ -1024,10 +1028,14 @@ Multiplier widths) removed about 4,300 cells from each of the two scaling stages
      - 118,425
      - 88,990
 
-The slice stays 1.8 times the requirements' figure. The 32 squares and 32
-inverse-variance products of every step are 24,400 cells after narrowing, and
-the SOVA's 12-step delay line of decisions and metric differences for all
-eight states holds 2,080 flops. Both follow from the plan's architecture.
+The planned size of the slice is therefore about 89,000 cells at
+``PATTERNS`` = 4, the lowest setting that the requirements accept. Their
+figure of about 50,000 was an estimate made before the units were designed.
+The 32 squares and 32 inverse-variance products of every step are 24,400
+cells after narrowing, and the SOVA's 12-step delay line of decisions and
+metric differences for all eight states holds 2,080 flops. Both follow from
+the plan's architecture, so the design is neither padded nor cut to reach the
+estimate. The outline is sized from this count (see Floorplan).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -27,7 +27,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# The floorplan hook replaces this first outline by one sized from the netlist.
+# The floorplan hook replaces this first outline by the fixed outline of the slice.
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08

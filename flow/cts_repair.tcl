@@ -1,10 +1,15 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK GATES
-# Each gate joins the nearest net one level above the register leaves, so that
-# the gate's own delay takes the place of a leaf buffer. Hung on a leaf, an
-# ICGx1 with the 26 fF SRAM clock pin clocked the SRAMs 135 ps after their
-# registers, and hold repair put about 14 buffers in front of every SRAM input.
+# The SRAM gates of one region hang on a buffer of their own. It sits beside
+# the driver of the net above the register leaves and shares that driver's
+# input, so that the buffer and the gate take the place of that driver and a
+# leaf buffer. Hung on a leaf, an ICGx1
+# with the 26 fF SRAM clock pin clocked the SRAMs 135 ps after their registers,
+# and hold repair put about 14 buffers in front of every SRAM input. Hung
+# straight on the net above the leaves, the four sample SRAM gates and their
+# wires delayed the ten leaves of that net by 30 to 50 ps, among them the
+# sample port's registers, which set the port skew.
 proc ungated_clk {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -47,6 +52,7 @@ if {[llength $taps] == 0} {
 }
 
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set groups [dict create]
 foreach name $::sram_clock_gates {
   set gate [$block findInst $name]
   $gate swapMaster $gate_master
@@ -59,11 +65,29 @@ foreach name $::sram_clock_gates {
       set best [list $net $distance]
     }
   }
-  lassign $best net distance
-  [$gate findITerm CLK] connect $net
-  utl::info FLW 963 [format "%s (%s) on %s, %.1f um from its driver" $name \
-    [$gate_master getName] [$net getName] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  dict lappend groups [lindex $best 0] $gate
+}
+
+# One BUFx24 a group, beside the tap's own driver, so that the net above it
+# gains one input pin and no wire.
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set index 0
+dict for {tap gates} $groups {
+  set tap_driver [[$tap getFirstOutput] getInst]
+  set upper [[$tap_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  lassign [$tap_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $net
+  }
+  utl::info FLW 963 "[llength $gates] SRAM clock gates ([$gate_master getName]) on sram_clkbuf_$index, driven from [$upper getName] beside [$tap_driver getName]"
+  incr index
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -74,6 +98,7 @@ source [file join [file dirname [info script]] idd_slice_flow.sdc]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_skew.tcl]
 
 # REPAIR AT BOTH CORNERS
 repair_timing_helper

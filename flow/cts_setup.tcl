@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

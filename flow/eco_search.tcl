@@ -17,10 +17,13 @@ foreach corner $::env(CORNERS) {
 }
 corner_report $::env(REPORTS_DIR)/6_eco_before.rpt
 
+# Flops and clock gates keep their flavor. An RVT flop needs more hold time at
+# its own inputs, so swapping the launching flop of a scan path moved the miss
+# to the next flop of the chain and made hold worse (run cts-3, search alone).
 proc rvt_twin {inst} {
   set master [$inst getMaster]
   set name [$master getName]
-  if {![regexp {^(BUF|INV|HB)[^_]*_ASAP7_75t_L$} $name]} {
+  if {![string match *_ASAP7_75t_L $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
     return ""
   }
   set twin [[ord::get_db] findMaster [regsub {_L$} $name _R]]
@@ -30,42 +33,100 @@ proc rvt_twin {inst} {
   return [$twin getName]
 }
 
-# Each round takes every endpoint below the margin and swaps the first LVT
-# buffer or inverter on its data path. A cell on several such paths is swapped
-# once.
+# A swap slows every path through the cell, so a cell is taken only while its
+# worst setup path keeps this much slack. An LVT to RVT swap adds 10 to 15 ps to
+# a stage at SS.
+set setup_guard 30.0
+proc setup_slack_through {pin} {
+  set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Each round takes every endpoint below the margin and swaps one cell on its
+# data path: the first LVT buffer or inverter, or else the first other LVT
+# logic cell. A cell on several such paths is swapped once. A scan path from
+# one flop straight to the next has no cell to swap and stays in the list of
+# endpoints left below the margin.
 set block [ord::get_db_block]
 set swapped {}
+set guarded [dict create]
 for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max [expr {$hold_margin - 0.001}]]
   if {[llength $paths] == 0} {
     break
   }
-  set changed 0
+  # A later timing query frees these paths, so their cells are read first.
+  set path_cells {}
   foreach path $paths {
-    foreach point [lrange [get_property $path points] 1 end-1] {
+    set buffers {}
+    set others {}
+    foreach point [lrange [get_property $path points] 0 end-1] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      set twin [rvt_twin $inst]
-      if {$twin eq ""} {
+      set cell [$pin instance]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[rvt_twin $inst] eq ""} {
         continue
       }
-      replace_cell [get_cells [$inst getName]] $twin
-      lappend swapped [$inst getName]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers [list $inst $cell $pin]
+      } else {
+        lappend others [list $inst $cell $pin]
+      }
+    }
+    lappend path_cells [concat $buffers $others]
+  }
+  set endpoint_count [llength $paths]
+
+  set changed 0
+  foreach candidates $path_cells {
+    foreach candidate $candidates {
+      lassign $candidate inst cell pin
+      set name [$inst getName]
+      if {[dict exists $guarded $name] || [lsearch -exact $swapped $name] >= 0} {
+        continue
+      }
+      if {[setup_slack_through $pin] < $setup_guard} {
+        dict set guarded $name 1
+        continue
+      }
+      replace_cell $cell [rvt_twin $inst]
+      lappend swapped $name
       incr changed
       break
     }
   }
   utl::info FLW 972 [format "round %d: %d endpoints below %.0f ps, %d cells swapped, hold WNS %.1f ps" \
-    $round [llength $paths] $hold_margin $changed [sta::worst_slack -min]]
+    $round $endpoint_count $hold_margin $changed [sta::worst_slack -min]]
   if {$changed == 0} {
     break
   }
 }
 corner_report $::env(REPORTS_DIR)/6_eco_after.rpt
+
+# ENDPOINTS LEFT BELOW THE MARGIN
+set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+  -slack_max [expr {$hold_margin - 0.001}]]
+set unmet [open $::env(REPORTS_DIR)/6_eco_unmet.rpt w]
+puts $unmet [format "%d endpoints below the %.0f ps hold margin after the ECO" [llength $paths] $hold_margin]
+foreach path $paths {
+  set points [get_property $path points]
+  set cells [lmap point [lrange $points 0 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    [[sta::sta_to_db_inst [$pin instance]] getMaster] getName
+  }]
+  puts $unmet [format "%8.1f ps  %-60s %s" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [join $cells " "]]
+}
+close $unmet
+utl::info FLW 974 "[llength $paths] endpoints left below the hold margin, listed in 6_eco_unmet.rpt"
 
 set out [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
 foreach name $swapped {

@@ -7,10 +7,13 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/idd_slice/base
 # DFFHQx4 has no scan twin, and RVT is loaded only for the RTL's clock gate cell.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
+# Runs repeat exactly only at one thread count.
+FLOW_THREADS ?= 8
+
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=8 \
+  NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # ORFS tracks neither the constraints read by the flow SDC nor the settings and
@@ -52,8 +55,9 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
 # LAYOUT PICTURE
-# KLayout renders the placed database from a DEF, because the GUI's own
-# image writer fails without a display.
+# The placed cells coloured by unit, with the SRAMs and the port registers, from
+# a unit map that OpenROAD writes and KLayout draws.
 picture: place
-	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def' | openroad -no_init -exit
-	LAYOUT_DEF=$(FLOW_WORK)/3_place.def LAYOUT_PNG=$(FLOW_ROOT)/runs/placed.png klayout -zz -r $(FLOW_ROOT)/flow/layout_picture.py
+	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$(FLOW_RESULTS)/3_place.odb UNIT_MAP=$(FLOW_WORK)/unit_map.txt \
+	  openroad -no_init -exit flow/unit_map.tcl
+	UNIT_MAP=$(FLOW_WORK)/unit_map.txt LAYOUT_PNG=$(FLOW_ROOT)/runs/placed.png klayout -zz -r $(FLOW_ROOT)/flow/unit_picture.py

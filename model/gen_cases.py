@@ -63,6 +63,17 @@ COEFFICIENTS_D = model.Coefficients(
 )
 
 
+# Channel A without noise, for a codeword whose uncertain bits are placed by
+# editing its samples.
+CHANNEL_A_CLEAN = model.Channel(
+    g0=CHANNEL_A.g0,
+    g1=CHANNEL_A.g1,
+    a1=CHANNEL_A.a1,
+    a2=CHANNEL_A.a2,
+    sigma=[0.0] * len(CHANNEL_A.sigma),
+)
+
+
 def stress_channel(coeffs):
     return model.Channel(
         g0=coeffs.tap0,
@@ -101,6 +112,26 @@ def erase_bursts(samples, seed):
     return samples
 
 
+# cw11 is noiseless apart from three samples. Channel bits 4093 to 4095 are
+# code bits 778 to 780 in parity group 48, and so is channel bit 3333 (code bit
+# 770). Sample 3333 is set where the two values of its bit tie, so its SOVA
+# extrinsic is 0 in both iterations and the SISO extrinsic of every other user
+# bit of the group is 0 as well. Those bits are then decided by the SOVA 2 output
+# alone. The last two samples leave final-metric margins of exactly 1 on bit 4094,
+# which is decided 1, and 0 on bit 4095.
+FINAL_CODEWORD = 11
+TIED_SAMPLE = 3333
+TIED_VALUE = -22
+FINAL_SAMPLES = [27, 10]
+
+
+def final_margins(samples, seed):
+    samples = list(samples)
+    samples[TIED_SAMPLE] = TIED_VALUE
+    samples[-len(FINAL_SAMPLES):] = FINAL_SAMPLES
+    return samples
+
+
 # CODEWORDS
 # Each entry is the coefficient set, the channel, the noise seed and the edit
 # made to the samples.
@@ -116,6 +147,7 @@ CODEWORDS = [
     ("C", stress_channel(COEFFICIENTS_C), 6000, None),
     ("D", stress_channel(COEFFICIENTS_D), 6000, None),
     ("A", CHANNEL_A, 1010, erase_bursts),
+    ("A", CHANNEL_A_CLEAN, 7000, final_margins),
 ]
 CODEWORD_SETS = [entry[0] for entry in CODEWORDS]
 UNIT_CODEWORDS = [0]
@@ -155,7 +187,7 @@ differ from set A, so decoding them with set A gives other decisions. The channe
 of each set (target taps, noise predictors and noise level per pattern) is
 defined in ``model/gen_cases.py``, and the coefficient files are derived from it.
 
-The last four codewords exercise number formats and marginal decisions
+The last five codewords exercise number formats and marginal decisions
 rather than decoding quality.
 
 * Codeword 7 is decoded with set A but comes from a channel with 1.75 times
@@ -172,6 +204,12 @@ rather than decoding quality.
   replaced by values within 2 of zero. Across each burst a competing path
   stays close to the ML path for many steps, so reliabilities are lowered
   deep in the SOVA window.
+* Codeword 11 is a noiseless set-A codeword with three samples set by hand.
+  Sample 3333 makes its bit an exact tie, and this bit shares parity group 48
+  with the last three channel bits, so the SISO adds nothing to their
+  decisions. The last two samples leave final-metric margins of 1 and 0 on
+  channel bits 4094 and 4095, so raising or lowering a final reliability by one
+  unit changes the decoded data, which the generator checks.
 
 The error counts compare the SOVA 1 hard decisions with the 4,096 transmitted
 channel bits and the SISO 2 decisions with the 3,840 user bits.
@@ -244,6 +282,43 @@ def run_codeword(index):
     return samples, trace, sova1_errors, siso2_errors
 
 
+# FINAL RELIABILITY CHECK
+# Decodes with the reliabilities of the last three channel bits replaced, in
+# both SOVA passes, and returns the decisions and the parity count.
+def decode_with_final_reliability(samples, coeffs, replace):
+    apriori = [0] * model.CODE_BITS
+    for iteration in range(2):
+        result = model.sova(model.bmu_pass(coeffs, samples, apriori), apriori)
+        for k in range(model.CODE_BITS - 3, model.CODE_BITS):
+            result.reliability[k] = replace(result.reliability[k])
+            soft = result.reliability[k] if result.hard[k] else -result.reliability[k]
+            result.extrinsic[k] = model.scale_extrinsic(soft - apriori[k])
+        code_slots = model.deinterleave(result.slots())
+        siso_result = model.siso([model.slot_extrinsic(byte) for byte in code_slots])
+        apriori = model.interleave(siso_result.extrinsic)
+    hard = [model.slot_hard(byte) for byte in code_slots]
+    return siso_result.decisions, sum(model.parity_failures(hard))
+
+
+FINAL_RELIABILITY_FAULTS = {
+    "one unit lower": lambda value: max(0, value - 1),
+    "one unit higher": lambda value: min(model.RELIABILITY_MAX, value + 1),
+    "always 0": lambda value: 0,
+    "always 63": lambda value: model.RELIABILITY_MAX,
+}
+
+
+def check_final_codeword(samples, trace):
+    coeffs = COEFFICIENTS[CODEWORD_SETS[FINAL_CODEWORD]]
+    expected = (trace.decisions, trace.parity_count)
+    if decode_with_final_reliability(samples, coeffs, lambda value: value) != expected:
+        raise RuntimeError("the final-reliability check does not reproduce the model's decode of "
+                           f"cw{FINAL_CODEWORD}")
+    for name, fault in FINAL_RELIABILITY_FAULTS.items():
+        if decode_with_final_reliability(samples, coeffs, fault) == expected:
+            raise RuntimeError(f"cw{FINAL_CODEWORD} decodes the same with final reliabilities {name}")
+
+
 def generate(out):
     files = {"README.rst": README}
 
@@ -258,6 +333,9 @@ def generate(out):
         files[f"{prefix}_decoded.hex"] = hex_lines(model.decoded_beats(trace.decisions), 8)
         files[f"{prefix}_parity.hex"] = hex_lines([trace.parity_count], 3)
         index_lines.append(f"{index} {CODEWORD_SETS[index]} {sova1_errors} {siso2_errors}\n")
+
+        if index == FINAL_CODEWORD:
+            check_final_codeword(samples, trace)
 
         if index in UNIT_CODEWORDS:
             for number in (1, 2):

@@ -131,6 +131,15 @@ scheme = "qualified"
 from = ["u_apb_regs.u_status.snapshot_*"]
 reason = "status snapshot, loaded only while no request is out and held until the acknowledge returns; the APB copies load on the synchronized request"
 
+# EXTRA BENCH RUNS
+# design.json holds twelve runs, the most one bench may have, so further runs of
+# the same testbench are listed here.
+[[extra_bench]]
+top = "idd_slice_tb"
+files = ["tb/idd_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=final_reliability"]
+
 [power]
 workload = "test=workload"
 

@@ -3,12 +3,13 @@
 module idd_slice_tb;
 
   // TEST VECTORS
-  localparam int CODEWORD_COUNT = 11;
+  localparam int CODEWORD_COUNT = 12;
   localparam int FIRST_B_CODEWORD = 5;   // cw5 and cw6 carry the channel of set B
   localparam int MARGINAL_CODEWORD = 7;  // set A on a noisier channel
   localparam int STRESS_C_CODEWORD = 8;
   localparam int STRESS_D_CODEWORD = 9;
   localparam int BURST_CODEWORD = 10;    // set A with bursts of near-zero samples
+  localparam int FINAL_CODEWORD = 11;    // set A, last bits decided by the final reliabilities
   localparam int INPUT_BEATS = 1024;
   localparam int OUTPUT_BEATS = 120;
   localparam int SET_WORDS_MAX = 2 + 4 * 16;
@@ -433,6 +434,7 @@ module idd_slice_tb;
   int       sink_wrong = 0;
   bit       sink_parity_ok = 1'b1;
   pending_t sink_expect = '{codeword: 0, last_cycle: 0};
+  logic [31:0] sink_data [OUTPUT_BEATS];
 
   bit          last_valid = 1'b0;
   bit          last_ready = 1'b0;
@@ -481,6 +483,7 @@ module idd_slice_tb;
     if (sink_beat >= OUTPUT_BEATS) begin
       check(1'b0, $sformatf("cw%0d: beat %0d is past the 120 beats of a codeword", sink_expect.codeword, sink_beat));
     end else begin
+      sink_data[sink_beat] = data;
       expected = decoded_beat(sink_expect.codeword, sink_beat);
       if (data != expected) begin
         sink_wrong++;
@@ -1269,6 +1272,27 @@ module idd_slice_tb;
                       results[0].codeword, results[1].codeword, results[2].codeword, results[3].codeword));
   endtask
 
+  // In cw11 the SISO adds nothing to user bits 720 to 734, so user bits 731 and 732 (beat 22,
+  // bits 27 and 28) follow the SOVA 2 output on channel bits 4094 and 4095, whose final
+  // reliabilities are 1 and 0.
+  task automatic test_final_reliability();
+    logic [31:0] expected;
+
+    power_on();
+    commit_set(SET_A);
+    push_codeword(FINAL_CODEWORD);
+    wait_results(1, 2 * CODEWORD_CYCLES, "final_reliability");
+    check_count(1, "final_reliability");
+    if (results.size() == 1) begin
+      expected = decoded_beat(FINAL_CODEWORD, 22);
+      check(sink_data[22][28:27] == expected[28:27],
+            $sformatf("cw%0d user bits 731 and 732 are %b, expected %b: the final reliabilities of channel bits 4094 and 4095 are wrong",
+                      FINAL_CODEWORD, sink_data[22][28:27], expected[28:27]));
+    end
+    wait_register(ADDR_PARITY, 32'h1FF, 32'(parity_count(FINAL_CODEWORD)), STATUS_WAIT,
+                  $sformatf("PARITY after cw%0d", FINAL_CODEWORD));
+  endtask
+
   task automatic test_regs();
     logic [31:0] unmapped [$];
     logic [31:0] data;
@@ -1468,6 +1492,7 @@ module idd_slice_tb;
       "regs": test_regs();
       "need_commit": test_need_commit();
       "stress": test_stress();
+      "final_reliability": test_final_reliability();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(200);

@@ -21,17 +21,18 @@ runs=(
   "+test=regs"
   "+test=need_commit"
   "+test=stress"
+  "+test=final_reliability"
 )
 period_ns=1.25
 
 # VECTOR INDEX
-# The bench takes cw0 to cw4, cw7 and cw10 as set-A codewords, cw5, cw6 as set-B codewords, and
-# cw8, cw9 as codewords of the stress sets C and D.
+# The bench takes cw0 to cw4, cw7, cw10 and cw11 as set-A codewords, cw5, cw6 as set-B codewords,
+# and cw8, cw9 as codewords of the stress sets C and D.
 if ! awk '
     { seen[$1] = $2 }
     END {
-      split("A A A A A B B A C D A", sets)
-      for (n = 0; n < 11; n++) {
+      split("A A A A A B B A C D A A", sets)
+      for (n = 0; n < 12; n++) {
         want = sets[n + 1]
         if (seen[n] != want) { print "tests/cases/index.txt: cw" n " is set \"" seen[n] "\", the bench expects " want; bad = 1 }
       }

@@ -64,11 +64,11 @@ def test_generator_is_reproducible(tmp_path):
 
 def test_file_sizes():
     index = read_index()
-    assert sorted(index) == list(range(11))
-    assert [index[n][0] for n in range(11)] == ["A"] * 5 + ["B"] * 2 + ["A", "C", "D", "A"]
+    assert sorted(index) == list(range(12))
+    assert [index[n][0] for n in range(12)] == ["A"] * 5 + ["B"] * 2 + ["A", "C", "D", "A", "A"]
     for name in ("A", "B", "C", "D"):
         assert len(read_hex(f"coeffs_{name}.hex")) == 2 + 4 * len(gen_cases.CHANNEL_A.sigma)
-    for n in range(11):
+    for n in range(12):
         assert len(read_hex(f"cw{n}_samples.hex")) == 1024
         assert len(read_hex(f"cw{n}_decoded.hex")) == 120
         assert 0 <= read_hex(f"cw{n}_parity.hex")[0] <= 256

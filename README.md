@@ -90,10 +90,11 @@ The test command that CI runs is:
 
     make ci
 
-It runs the model's tests, the unit benches, the four-state reset check, the
-sign-off tool's function group (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the flow through placement, the early sign-off run on the placed
-database and the floorplan check. Other targets:
+It runs two groups side by side: the model's tests, the unit benches, the
+four-state reset check and the sign-off tool's function group (`lock`,
+`design`, `bench`, `coverage`, `mutants`) in one, and the flow through
+placement, the early sign-off run on the placed database and the floorplan
+check in the other. Other targets:
 
 | Target | Result |
 |---|---|
