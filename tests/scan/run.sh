@@ -18,25 +18,16 @@ esac
 
 database=${1:-${SCAN_DATABASE:-build/flow/results/asap7/idd_slice/base/6_final.odb}}
 chain_file=${2:-${SCAN_CHAIN_FILE:-$(dirname "$database")/scan_chains.txt}}
-out=build/scan/$mode
+out=${SCAN_BUILD:-build/scan}/$mode
 mkdir -p "$out"
 
 # TOOLS AND INPUTS
 source tests/require_tools.sh
 require_tools openroad iverilog vvp python3 timeout
 
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-cells=$platform/verilog/stdcell
-kit_ram=$platform/verilog/fakeram_256x64.v
-kit_sequential=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
-models=(
-  "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
-  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
-  "$cells/asap7sc7p5t_OA_RVT_TT_201020.v"
-  "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-  "$cells/empty.v"
-)
-for file in "$database" "$chain_file" "$kit_ram" "$kit_sequential" "${models[@]}"; do
+models=tests/scan/cell_models.v
+stubs=tests/scan/stub_cells.txt
+for file in "$database" "$chain_file" "$models" "$stubs"; do
   if [ ! -f "$file" ]; then
     echo "CHECK FAIL missing $file"
     exit 1
@@ -45,34 +36,7 @@ done
 echo "database $database"
 echo "chain file $chain_file"
 
-# KIT MODEL COPIES
-# Icarus rejects the edge-sensitive path in the SRAM model's specify block, so
-# that line is removed. The SRAM is never read while shifting.
-ram=$out/fakeram_256x64.v
-path_line='(posedge clk \*> rd_out)'
-if [ "$(grep -c "$path_line" "$kit_ram")" != 1 ]; then
-  echo "CHECK FAIL $kit_ram has changed, the SRAM model edit does not apply"
-  exit 1
-fi
-sed -e "/$path_line/d" "$kit_ram" > "$ram"
-
-# The kit's flops switch QN in zero time, so a flop whose clock passes two more
-# buffers than its neighbour's captures the neighbour's new value. QN gets
-# 100 ps on a copy to keep every capture ahead of the change.
-sequential=$out/asap7sc7p5t_SEQ_RVT_TT_220101.v
-output_line='buf (QN, int_fwire_IQN);'
-output_count=$(grep -c -F "$output_line" "$kit_sequential")
-sed -e "s/$output_line/buf #(0.1) (QN, int_fwire_IQN);/" "$kit_sequential" > "$sequential"
-if [ "$output_count" = 0 ] || grep -q -F "$output_line" "$sequential" ||
-    [ "$(grep -c -F 'buf #(0.1) (QN, int_fwire_IQN);' "$sequential")" != "$output_count" ]; then
-  echo "CHECK FAIL the flop model edit did not apply to $sequential"
-  exit 1
-fi
-
 # NETLIST
-# The kit has RVT models only. The L and SL cells share their function, so the
-# netlist copy names the RVT twin of every cell.
-netlist=$out/idd_slice.v
 if [ $mode = selftest ]; then
   broken_chain=2
   broken_position=$(awk -v chain=$broken_chain '!/^#/ && $1 == chain {count++} END {print int(count / 2)}' "$chain_file")
@@ -96,18 +60,22 @@ if ! SCAN_DATABASE=$database SCAN_NETLIST=$out/database.v \
   exit 1
 fi
 grep '^selftest' "$out/openroad.log"
-sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$out/database.v" > "$netlist"
 
-if ! python3 tests/scan/chain_include.py "$chain_file" "$netlist" "$out/scan_chain_flops.svh"; then
+# Every master must have a model or be on the stub list, and no stub may drive
+# a net that the shift depends on.
+netlist=$out/shift_netlist.v
+if ! python3 tests/scan/shift_netlist.py "$out/database.v" "$models" "$stubs" "$netlist" "$out/masters.txt"; then
+  exit 1
+fi
+
+if ! python3 tests/scan/chain_include.py "$chain_file" "$out/database.v" "$out/scan_chain_flops.svh"; then
   exit 1
 fi
 
 # BUILD AND RUN
-# Icarus reports the kit's ifnone paths as "sorry" without failing, so only
-# the exit status decides.
 if ! timeout 600 iverilog -g2012 -s scan_shift_tb -I "$out" -o "$out/scan_shift.vvp" \
-    tests/scan/scan_shift_tb.sv "$netlist" "$ram" "$sequential" "${models[@]}" > "$out/build.log" 2>&1; then
-  grep -v 'ifnone with an edge-sensitive path' "$out/build.log" | head -n 20
+    tests/scan/scan_shift_tb.sv "$netlist" "$models" > "$out/build.log" 2>&1; then
+  head -n 20 "$out/build.log"
   echo "CHECK FAIL compile error, see $out/build.log"
   exit 1
 fi
