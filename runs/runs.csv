@@ -19,3 +19,9 @@ route-6,global route (slew margin 10%),12.9,0.0,7.1,0,n/a,12278
 eco-1,hold and slew ECO by buffers (detailed route stopped),n/a,n/a,n/a,0,n/a,n/a
 eco-2,final (hold ECO by RVT swaps; lvs gds/wires fail),32.0,0.0,5.0,0,0,12277
 eco-3,final (hold ECO by RVT swaps; SIGNOFF FAIL on rtl and electrical),32.0,0.0,5.0,0,0,12277
+release-2,global route (make signoff of c5618fb),6.6,0.0,9.7,0,n/a,12333
+cts-2,clock tree (scan_en tree; SRAM gate buffers),49.1,0.0,9.6,n/a,n/a,12287
+cts-3,clock tree (port register skew step),49.1,0.0,9.6,n/a,n/a,12289
+route-7,global route (cts-3),4.0,0.0,6.9,0,n/a,12330
+eco-4,final report ECO search only (copy of release-2's filled database),31.3,0.0,4.9,0,n/a,n/a
+release-2,final (make signoff of c5618fb; SIGNOFF FAIL on 6 checks),31.3,0.0,-1.2,0,0,12333

@@ -126,5 +126,5 @@ Icarus Verilog 13 and Python 3 with NumPy and pytest.
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS configuration and hooks (`flow/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each deciding run |
