@@ -59,7 +59,7 @@ signoff: views
 	exit $$status
 
 # PROJECT'S OWN CHECKS ON THE FINAL LAYOUT
-own-checks: scan-shift fourstate check-final latency
+own-checks: scan-shift fourstate check-final latency views-check
 
 scan-shift:
 	bash tests/scan/run.sh

@@ -22,20 +22,45 @@ finish: route
 	@$(call stage,save,finish,6_,$(FLOW_FINISH_INPUTS))
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, SPEF, constraints by mode and a timing model at
-# each corner, in build/views. Each timing model is written in a session of its own.
+# GDS, LEF abstract, netlist, SPEF at each sign-off corner, stand-alone
+# constraints for each mode and timing models at SS and FF, in build/views. Each
+# corner and each mode gets an OpenROAD session of its own. The model
+# constraints come first, and the mode constraints last, since they read the
+# corners' SPEFs.
 VIEWS = $(FLOW_ROOT)/build/views
+VIEWS_CHECK = $(FLOW_ROOT)/build/views-check
+VIEWS_THREADS = 8
+views_session = cd $(FLOW_ROOT) && VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) \
+  FLOW_HOME=$(FLOW_HOME) $(1) openroad -no_init -exit -threads $(VIEWS_THREADS) flow/$(2) \
+  > $(VIEWS)/views_$(3).log 2>&1 || { tail -n 20 $(VIEWS)/views_$(3).log; exit 1; }
 
 views: finish
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  cd $(FLOW_ROOT) && VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit -threads 8 flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
+	$(call views_session,VIEWS_MODE=model,views_sdc.tcl,model)
+	$(call views_session,VIEWS_CORNER=slow,views.tcl,slow)
+	$(call views_session,VIEWS_CORNER=typical,views.tcl,typical)
+	$(call views_session,VIEWS_CORNER=fast,views.tcl,fast)
+	$(call views_session,VIEWS_MODE=func,views_sdc.tcl,func)
+	$(call views_session,VIEWS_MODE=shift,views_sdc.tcl,shift)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/idd_slice.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/idd_slice.spef
-	cp $(FLOW_ROOT)/constraints/idd_slice_func.sdc $(FLOW_ROOT)/constraints/idd_slice_shift.sdc $(VIEWS)/
+
+# Each check and self-test is a target of its own, so that make -k runs them all.
+VIEWS_CHECKS = views-check-lef views-check-lef-selftest views-check-slow views-check-fast views-check-selftest
+.PHONY: views-check $(VIEWS_CHECKS)
+
+views-check: $(VIEWS_CHECKS)
+
+views-check-lef:
+	cd $(FLOW_ROOT) && $(PYTHON) tests/views/check_lef.py $(VIEWS)/idd_slice.lef $(FLOW_RESULTS)/6_final.def doc/interface.rst
+
+views-check-lef-selftest:
+	cd $(FLOW_ROOT) && $(PYTHON) tests/views/check_lef.py --selftest $(VIEWS)/idd_slice.lef $(FLOW_RESULTS)/6_final.def doc/interface.rst
+
+views-check-slow views-check-fast: views-check-%:
+	cd $(FLOW_ROOT) && $(PYTHON) tests/views/compare_models.py --views $(VIEWS) --work $(VIEWS_CHECK) --corner $*
+
+views-check-selftest:
+	cd $(FLOW_ROOT) && $(PYTHON) tests/views/compare_models.py --views $(VIEWS) --work $(VIEWS_CHECK) --corner slow --selftest
 
 # ROUTED LAYOUT PICTURE
 picture-routed: finish
