@@ -464,7 +464,9 @@ Resets
 Each reset passes a two-flop synchronizer, so it acts from the third rising
 edge of its clock after the reset input falls up to the second rising edge
 after it rises. A reset input must stay low for at least two cycles of its
-clock, and both clocks must run during reset.
+clock, and both clocks must run during reset. At power-on the port outputs
+hold their flops' power-up values until the reset acts, so a source must not
+offer a beat before the third rising ``clk`` edge.
 
 .. list-table::
    :header-rows: 1

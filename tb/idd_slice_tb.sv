@@ -1167,9 +1167,13 @@ module idd_slice_tb;
   endtask
 
   task automatic test_framing();
+    power_on();
+
+    // Stray beats wait at the closed port for the commit. They are queued only after power_on,
+    // because smp_ready holds its power-up value until the compute reset acts, and a beat taken
+    // then is cleared from FRAMING_ERRORS by the reset.
     for (int i = 0; i < 3; i++)
       push_beat(sample_beat(4, i + 100), 1'b0, 1'b0, 1'b0, 4);
-    power_on();
     commit_set(SET_A);
 
     // stray beats, counted one by one
