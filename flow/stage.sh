@@ -22,11 +22,15 @@ case $action in
   keep)
     mapfile -t outputs < <(ls -d "$results/$prefix"* "$logs/$prefix"* "$reports/$prefix"* 2> /dev/null | sort)
     if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ] && [ ${#outputs[@]} -gt 0 ]; then
-      if [ "$stage" = synth ] && [ -d "$work/objects" ]; then
-        find "$work/objects" -exec touch {} +
+      # Synthesis also writes clock_period.txt and mem.json without a stage
+      # prefix. Left older than the checkout's SDC, they made ORFS redo synthesis
+      # (release-3).
+      if [ "$stage" = synth ]; then
+        [ -d "$work/objects" ] && find "$work/objects" -exec touch {} +
+        outputs+=("$results/clock_period.txt" "$results/mem.json")
       fi
       for output in "${outputs[@]}"; do
-        touch "$output"
+        touch -c "$output"
       done
       echo "stage $stage: inputs unchanged, ${#outputs[@]} results kept"
     else

@@ -91,8 +91,8 @@ The test command that CI runs is:
     make ci
 
 It runs two groups side by side: the model's tests, the unit benches, the
-four-state reset check and the sign-off tool's function group (`lock`,
-`design`, `bench`, `coverage`, `mutants`) in one, and the flow through
+four-state reset check, the proof of the packer-start mutant and the sign-off
+tool's function group (`lock`, `design`, `bench`, `coverage`, `mutants`) in one, and the flow through
 placement, the early sign-off run on the placed database and the floorplan
 check in the other. Other targets:
 
@@ -101,14 +101,20 @@ check in the other. Other targets:
 | `make model-test`, `make cases` | model tests; regenerate `tests/cases/` |
 | `make units`, `make bench` | unit benches; top-level bench with Verilator |
 | `make fourstate` | Icarus reset check and its self-test |
+| `make formal` | k-induction proof that the packer-start mutant is equivalent, and its self-test |
 | `make synth`, `make floorplan`, `make place` | the flow into `build/flow` |
 | `make early`, `make check-floorplan` | early sign-off and floorplan targets on the placed database |
-| `make picture` | `runs/placed.png` from the placed database |
+| `make picture` | `runs/placed.png`, the placed cells coloured by unit |
 | `make cts`, `make route`, `make finish` | scan chains and clock tree, routing, hold ECO, fill and GDS (outside CI) |
-| `make views` | GDS, LEF, netlist, SPEF, SDCs and SS and FF timing models in `build/views` |
+| `make views` | GDS, LEF, netlist, SPEF at each corner, stand-alone SDCs by mode and SS and FF timing models in `build/views` |
+| `make views-check` | the models against flat timing and the LEF against the layout, each with its self-test |
 | `make picture-routed` | `runs/routed.png` from the final layout |
 | `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 3 h 30 min) |
 | `make scan-shift`, `make check-final`, `make latency` | the project's own checks on the final layout |
+
+`make signoff` reruns only the flow stages whose inputs changed in content
+(`flow/README.rst`, Running). `FLOW_THREADS` sets the flow's thread count (8),
+at which every recorded run was made unless its record says otherwise.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform
