@@ -10,19 +10,53 @@ clock, time, program and test the row. What is seen at the ports is
 specified in the *idd_slice interface* document, and we refer to it rather
 than repeat it.
 
-The slice is not signed off. Every figure below names the run that gave it:
+Every figure below names the run that gave it:
 
 * release-1, ``make signoff`` on a clean checkout of commit 0809a00,
 * eco-3, the hold ECO of commit d811658 on release-1's routed database,
   judged again by the sign-off command,
 * release-2, ``make signoff`` on a clean checkout of commit c5618fb, the
-  frozen RTL with the ECO, the slew margin and the scan port constraints.
+  frozen RTL with the ECO, the slew margin and the scan port constraints,
+* release-3, the layout of ``make signoff`` on a clean checkout of commit
+  7308153 (fixed outline, ``scan_en`` tree, port-register step, ECO on logic
+  cells), judged by ``make signoff`` of commit bbb3c80 on the same flow stages.
 
-Release-2 ended SIGNOFF FAIL with 23 checks passed. Its misses are a hold
-slack of -1.2 ps at FF inside the slice (a sample SRAM's ``ce_in``), one clock
-pin slew of 68.1 ps against 60 ps at TT, a gate-level framing run of the
-synthesized netlist, the die area (see Outline), and two pending rows whose
-misses it no longer shows. Release-1 and eco-3 have records in ``runs/``.
+Release-3 is signed off (SIGNOFF PASS, 29 checks) and is the layout to hand
+off. Most tables below were measured on release-2, whose outline was 0.2% larger
+and whose tree differs. Release-3's own figures, from its sign-off report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - release-2
+     - release-3
+   * - Die
+     - 213.462 x 133.380 µm
+     - 213.03 x 133.11 µm
+   * - Setup WNS SS, hold WNS SS and FF
+     - +31.3, +5.8, -1.2 ps
+     - +27.8, +0.3, +1.7 ps
+   * - clk insertion delay, SS and FF
+     - 314.7, 199.6 ps
+     - 314.6, 199.7 ps
+   * - pclk insertion delay, SS and FF
+     - 168.4, 101.6 ps
+     - 170.5, 103.3 ps
+   * - Port skew
+     - 46.4 ps
+     - 47.4 ps
+   * - Power on the workload at TT, of it SRAMs
+     - 31.28 mW, 10.94 mW
+     - 31.34 mW, 10.94 mW
+   * - Static IR drop, VDD and VSS
+     - 0.64%, 0.90%
+     - 0.67%, 0.81%
+
+The hold margin inside release-3 is thin: 206 endpoints lie below 10 ps, the
+worst at +0.3 ps on a scan link. Flat timing of the row must be run before
+tape-out (``runs/release-3.rst``).
 
 
 The row

@@ -10,72 +10,77 @@ register file and full scan.
 
 ![Routed layout of idd_slice](runs/routed.png)
 
-The picture is the final layout of run eco-3 (die 213.03 x 133.11 µm), with
-the SRAM band along the north edge, the APB and scan pins on the west edge and
-both wide buses on the south edge.
+The picture is the final layout of run release-3 (die 213.03 x 133.11 µm),
+with the SRAM band along the north edge, the APB and scan pins on the west
+edge and both wide buses on the south edge. `runs/placed.png` shows the same
+placement by unit: BMU green, SOVA blue, SISO orange, scheduler and output
+FIFO purple, register file cyan, SRAMs dark grey and the port registers black.
 
-The slice is not signed off. The full pass reached GDS and ran the sign-off
-command in both modes at SS, TT and FF. Run release-1 is `make signoff` on a
-clean checkout of commit 0809a00. Run eco-3 is the hold ECO of commit d811658
-(`flow/eco_swap.tcl`), run by hand on release-1's routed database and judged
-by the sign-off command again with the constraints and configuration of that
-commit. The figures below come from eco-3 unless a row names another run.
+The sign-off command gives SIGNOFF PASS for `idd_slice` on run release-3, and
+the project's own checks pass on the same layout. The layout was built by
+`make signoff` from a clean checkout of commit 7308153. The sign-off command and
+the own checks ran by `make signoff` on a clean checkout of commit bbb3c80,
+whose flow stages were all kept from release-3 by content, since no input of
+any stage differs between the two commits (`runs/release-3.rst`). Release 1.0
+has not been made: it needs `make signoff` with an empty build folder at the
+release commit and `signoff run --release`. The figures below come from
+release-3.
 
 ## Targets
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, setup 40 ps, hold 8 ps | setup WNS +32.0 ps (SS), hold WNS +5.0 ps (FF), both modes, extracted | eco-3 | met |
-| APB clock | 10 ns, setup 200 ps | inside the slack check above, whose worst setup over both clocks is +32.0 ps | eco-3 | met |
-| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` (port skew 61.9 ps of 62.5) | eco-3 | met |
-| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles, worst of five back to back | bench `+test=workload` | met |
-| Throughput | at least 380 Mb/s | 389.4 Mb/s | bench `+test=workload` | met |
-| Starting utilization | 53% of the rows outside SRAMs and halos | 53.1% at the floorplan | release-1 | met |
-| SLVT share | at most 32% of cells | 0.0% of 90,641 cells | eco-3 | met |
-| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.80% (5.6 mV), VSS 0.96% (6.74 mV) at 31.25 mW on the workload | eco-3 | met (SRAM power is an estimate) |
-| Cell count | about 50,000 | 88,984 at synthesis, 90,641 placed and routed | release-1 | missed |
-| Slew, capacitance, fanout | Liberty limits | one pin at 0.3234 ns against 0.32 ns (SS) | eco-3 | missed, flow fix in route-6 |
-| Netlist against RTL | sign-off `rtl` | 16 differences at power-up on SRAM write data | release-1, eco-3 | missed, RTL fixed after the layout |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, rtl and electrical fail (both now listed in `signoff/pending`) | eco-3 | open |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, setup 40 ps, hold 8 ps | setup WNS +27.8 ps (SS), hold WNS +0.3 ps (SS) and +1.7 ps (FF), both modes, extracted | release-3 | met |
+| APB clock | 10 ns, setup 200 ps | inside the slack check above | release-3 | met |
+| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 47.4 ps of 62.5 | release-3 | met |
+| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-3 (`bench`, `gatesim`) | met |
+| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-3 | met |
+| Starting utilization | 53% of the rows outside SRAMs and halos | 53.1% at the floorplan (`make check-final`) | release-3 | met |
+| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-3 | met |
+| SLVT share | at most 32% of cells | 0.0% of 90,743 cells | release-3 | met |
+| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.67% (4.66 mV), VSS 0.81% (5.68 mV) at 31.34 mW on the workload | release-3 | met (SRAM power is an estimate) |
+| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 25.8 ps | release-3 | met |
+| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,451 at synthesis, 90,743 placed and routed | release-3 | met against the corrected plan; 1.8 times the requirements' estimate |
+| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on 62 of 308 windows; metal trace clean | release-3 | met, with the limits below |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release-3 | met |
 
 ## What is closed and what is open
 
 Closed:
 - All six units and the top are in the RTL at full size. The self-checking
-  testbench (12 runs) decodes every codeword bit exact against the reference
-  model. Sign-off's `bench`, `gatesim` (every run on both netlists),
-  `coverage` (100% of lines and branches) and `mutants` (30 of 30 over all
-  modules, 19 of 20 in control logic) pass.
-- `make signoff` ran end to end on a clean checkout (release-1): RTL to GDS in
-  2 h 22 min on 8 threads, detailed routing converged to no violation in seven
-  iterations, then the sign-off command and the project's own checks.
-- On the ECO's layout (eco-3) sign-off passes setup, hold, pulse width and
-  port skew in both modes at SS, TT and FF on its own extraction, and
-  equivalence, crossings (7 of 7), routing, DRC, LVS, grid, power, IR drop,
-  placement, macros and structure.
-- The project's own checks pass on the final layout: the scan shift through
-  all eight chains (`tests/scan`, with its self-test), the four-state reset
-  check, the floorplan, pin and SLVT checks (`make check-final`) and the
-  latency runs of the bench.
-- Coverage runs in CI with the rest of the function group.
+  testbench decodes every codeword bit exact against the reference model.
+  Sign-off's `bench`, `gatesim` (every run on both netlists), `coverage`
+  (100% of lines and branches) and `mutants` (30 of 30 over all modules, 19 of
+  20 in control logic) pass. The control survivor is proved equivalent by
+  k-induction (`tests/formal`), which the sign-off command itself cannot decide.
+- Release-3 passes every sign-off check in both modes at SS, TT and FF on its
+  own extraction, and the project's own checks: the scan shift through all
+  eight chains on the project's cell models (`tests/scan`), the four-state
+  reset check, the floorplan, pin and SLVT checks, the bench's latency runs
+  and the hand-off views' checks (`make views-check`).
+- The hold ECO is a scripted stage of the final report, the `scan_en` net is a
+  tree by location, the port registers are held together after the tree, and
+  the outline is fixed.
 
 Open:
-- Not signed off. On eco-3, `electrical` fails on one slew of 0.3234 ns
-  against 0.32 ns at SS (the `scan_en` fanout), and `rtl` fails on 16
-  power-up differences at the extrinsic SRAMs' write data. The flow now keeps
-  a 10% slew margin (route-6) and the RTL no longer registers the constant bit
-  (freeze commit below), but neither has been through a full run.
-  `signoff/pending` lists every miss with its figure.
-- The ECO of eco-3 was run by hand from release-1's database, so `make
-  signoff` has not yet run end to end with the ECO, the slew margin, the
-  scan-port constraints and the frozen RTL together. That run is next.
-- The clk port skew is 61.9 ps against a limit of 62.5 ps (eco-3).
-- The slice synthesizes to 88,984 cells, not the requirements' 50,000. The
-  branch-metric unit alone takes about 51,000 (its 32 squares and 32
-  inverse-variance products per cycle), and the SOVA about 27,500. The BMU's
-  multiplier widths were narrowed to what the model's error rate needs
-  (specification, Multiplier widths), and `PATTERNS` is 4, the setting
-  nearest the target. The outline is sized from this netlist.
+- Release 1.0: `make signoff` with an empty build folder at the release commit,
+  then `signoff run --release`.
+- Hold margin for the row of eight. 206 endpoints stay below the flow's 10 ps
+  hold margin after the ECO, the worst at +0.3 ps (SS) on a scan link between
+  two gated subtrees. 184 are flop-to-flop paths that a cell swap cannot reach.
+  Flat timing at the top reads hold a few ps worse than the block alone, so
+  these can miss there (`runs/release-3.rst`).
+- Port skew is 47.4 ps in release-3 and 46.4 ps in release-2. The port-register
+  step of cts-3 narrowed the spread at the tree but did not move the sign-off
+  figure, and which registers set it has not been found.
+- DRC ran on 62 of the die's 308 windows, as sign-off samples them, and 24,888
+  markers in 17 stock-block rules are not judged. ASAP7 has no LVS deck, so LVS
+  is a metal trace to the cells' pins. SRAM timing and power rest on
+  typical-only fakeram views and are estimates.
+- The scan shift check shifts only: no capture cycle and one phase between the
+  two clocks. The timing models cover the functional mode.
+- The integration notes (`doc/integration.rst`) give most figures from
+  release-2's layout.
 
 ## RTL freeze
 
