@@ -145,9 +145,15 @@ self-test were then run on the same database by hand::
    CHECK PASS 8 chains shifted 1627 cycles
    SELFTEST PASS chain 2 fails and measures 1306 of 1307 flops, the other chains pass
 
-The four-state reset check and its self-tests, and the floorplan, pin and SLVT
-checks on the final layout, passed (``check_floorplan: all checks passed``,
-SLVT 0.0% of 90,743 cells).
+The four-state reset check and its self-tests, the floorplan, pin and SLVT
+checks on the final layout (``check_floorplan: all checks passed``, SLVT 0.0%
+of 90,743 cells), the bench's latency runs (13 passed, 0 failed) and the
+views' checks passed: the LEF against the layout and the spine order (26
+passed) with its self-test (6 altered inputs fail), and both timing models
+against flat timing (1,204 arcs each at SS and FF within 0.1 ps) with the
+self-test that sees one altered arc fail. ``make signoff`` ended with an error
+because of the scan shift check alone (93 min for the views, the sign-off
+command and the own checks).
 
 Five codewords back to back
 ---------------------------
