@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
+# Extra flags of the full sign-off run, e.g. SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/idd_slice.toml
 
 .PHONY: all ci ci-function ci-layout test model-test cases units bench fourstate formal function signoff own-checks scan-shift check-final latency clean
@@ -54,7 +56,7 @@ function:
 # what it does not measure. Every check runs even when an earlier one fails.
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

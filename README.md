@@ -114,7 +114,7 @@ check in the other. Other targets:
 | `make views` | GDS, LEF, netlist, SPEF at each corner, stand-alone SDCs by mode and SS and FF timing models in `build/views` |
 | `make views-check` | the models against flat timing and the LEF against the layout, each with its self-test |
 | `make picture-routed` | `runs/routed.png` from the final layout |
-| `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 3 h 30 min) |
+| `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 4 h from an empty build folder); `SIGNOFF_FLAGS="--release --record"` makes it the release run and writes `runs/signoff.csv` |
 | `make scan-shift`, `make check-final`, `make latency` | the project's own checks on the final layout |
 
 `make signoff` reruns only the flow stages whose inputs changed in content
