@@ -77,6 +77,25 @@ check-final:
 latency:
 	bash tb/run_bench.sh
 
+# INTEGRATION NOTES' TABLES (after make signoff)
+# Rewrites the generated tables of doc/integration.rst from one build folder:
+# its sign-off report, views, views' check and scan chains, and an OpenSTA
+# reading of its views at SS and FF (doc/figures). Name the run and its commit:
+#   make notes NOTES_RUN=release-1.0 [NOTES_BUILD=DIR] [NOTES_COMMIT=SHA]
+NOTES_BUILD ?= build
+NOTES_RUN ?=
+NOTES_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: notes notes-figures-slow notes-figures-fast
+
+notes-figures-slow notes-figures-fast: notes-figures-%:
+	mkdir -p $(NOTES_BUILD)/notes
+	VIEWS=$(NOTES_BUILD)/views CORNER=$* FLOW_HOME=$(FLOW_HOME) OUT=$(NOTES_BUILD)/notes/ports_$*.tsv \
+	  sta -no_init -no_splash -exit doc/figures/port_figures.tcl > $(NOTES_BUILD)/notes/ports_$*.log 2>&1
+	grep -q "PORT FIGURES DONE" $(NOTES_BUILD)/notes/ports_$*.log
+
+notes: notes-figures-slow notes-figures-fast
+	$(PYTHON) doc/figures/notes_tables.py --build $(NOTES_BUILD) --run "$(NOTES_RUN)" --commit $(NOTES_COMMIT)
+
 include flow/flow.mk
 include flow/backend_targets.mk
 

@@ -10,53 +10,59 @@ clock, time, program and test the row. What is seen at the ports is
 specified in the *idd_slice interface* document, and we refer to it rather
 than repeat it.
 
-Every figure below names the run that gave it:
+Every table below names the run that gave it. The tables between the
+comment lines ``.. generated: NAME`` and ``.. end generated: NAME`` are
+written by ``make notes`` (``doc/figures/notes_tables.py``) from one run's
+build folder: the sign-off command's report, the hand-off views, the views'
+check, the scan chain file and an OpenSTA reading of the views at SS and FF
+(``doc/figures/port_figures.tcl``). The prose around them gives no figure of
+its own unless it names the run.
 
-* release-1, ``make signoff`` on a clean checkout of commit 0809a00,
-* eco-3, the hold ECO of commit d811658 on release-1's routed database,
-  judged again by the sign-off command,
-* release-2, ``make signoff`` on a clean checkout of commit c5618fb, the
-  frozen RTL with the ECO, the slew margin and the scan port constraints,
-* release-3, the layout of ``make signoff`` on a clean checkout of commit
-  7308153 (fixed outline, ``scan_en`` tree, port-register step, ECO on logic
-  cells), judged by ``make signoff`` of commit bbb3c80 on the same flow stages.
+The layout to hand off is that of release 1.0 (see the README for its commit,
+its run and its verdict).
 
-Release-3 is signed off (SIGNOFF PASS, 29 checks) and is the layout to hand
-off. Most tables below were measured on release-2, whose outline was 0.2% larger
-and whose tree differs. Release-3's own figures, from its sign-off report:
+.. generated: summary
+
+Sign-off figures of run release-3, commit 7308153:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 50
 
    * - Figure
-     - release-2
-     - release-3
+     - Value
+   * - Sign-off verdict
+     - SIGNOFF PASS: 29 checks passed, 5 not applicable, 0 other
    * - Die
-     - 213.462 x 133.380 µm
-     - 213.03 x 133.11 µm
-   * - Setup WNS SS, hold WNS SS and FF
-     - +31.3, +5.8, -1.2 ps
-     - +27.8, +0.3, +1.7 ps
+     - 213.03 x 133.11 µm (28,356 µm²)
+   * - Setup WNS, SS (func, shift)
+     - +27.8, +280.5 ps
+   * - Hold WNS, SS and FF (both modes)
+     - +0.3, +1.7 ps
    * - clk insertion delay, SS and FF
-     - 314.7, 199.6 ps
      - 314.6, 199.7 ps
    * - pclk insertion delay, SS and FF
-     - 168.4, 101.6 ps
      - 170.5, 103.3 ps
-   * - Port skew
-     - 46.4 ps
-     - 47.4 ps
+   * - Port skew, clk, SS
+     - 47.4 ps (at most 62.5)
+   * - Worst clock pin slew, TT
+     - 25.8 ps (at most 60)
    * - Power on the workload at TT, of it SRAMs
-     - 31.28 mW, 10.94 mW
      - 31.34 mW, 10.94 mW
    * - Static IR drop, VDD and VSS
-     - 0.64%, 0.90%
      - 0.67%, 0.81%
+   * - Cells placed and routed, cell area
+     - 90,743, 12,330 µm²
 
-The hold margin inside release-3 is thin: 206 endpoints lie below 10 ps, the
-worst at +0.3 ps on a scan link. Flat timing of the row must be run before
-tape-out (``runs/release-3.rst``).
+.. end generated: summary
+
+Sign-off checks hold with a hold uncertainty of 8 ps on both clocks, so a
+path at the worst hold slack above still has 8 ps more before it would miss
+with no uncertainty at all. Flat timing of a row of blocks has read hold a
+few picoseconds worse than each block alone, so the chip team must time the
+row flat (both netlists and their SPEFs) before tape-out. The block's hold
+figures and the endpoints that its ECO could not lift to the flow's 10 ps
+margin are listed in the run's record in ``runs/``.
 
 
 The row
@@ -65,39 +71,25 @@ The row
 Outline
 ~~~~~~~
 
-The outline was fixed at RTL freeze, and the floorplan hook now holds it as
-constants. It is the outline of runs release-1 and eco-3.
+The outline was fixed at RTL freeze, and the floorplan hook holds it as
+constants, so that it does not move when a buffer count does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 70
 
    * - Quantity
      - Fixed outline
-     - Release-2
    * - Die
      - 213.03 x 133.11 µm (28,356 µm²)
-     - 213.462 x 133.380 µm (28,472 µm²)
    * - Core
      - 210.87 x 130.95 µm
-     - 211.302 x 131.220 µm
    * - Core inset
      - 1.08 µm (four rows) on every side
-     - 1.08 µm
    * - Signal layers
-     - M1 to M7
      - M1 to M7
    * - Supply layers
      - M8 and M9 mesh, pins on M9
-     - M8 and M9 mesh, pins on M9
-
-Release-2 ran on commit c5618fb, whose floorplan hook still sized the die
-from the netlist, and the frozen netlist gave a die 0.432 µm wider and
-0.270 µm taller than the fixed outline, over the goal of 28,400 µm². Its
-layout and views are therefore not those of the fixed outline, and its
-figures below stand for a layout one row and eight sites larger. The south
-pins and the M9 supply pins are placed from the west die edge and the west
-core edge, so they lie at the same x in both.
 
 The six SRAMs form a band along the north edge, and the logic fills the
 south band where both wide buses enter. No cell or wire of the slice lies
@@ -148,77 +140,99 @@ South pins
 ~~~~~~~~~~
 
 The sample and decoded buses share the south edge on M5, identical on all
-eight slices. Each pin is a 0.024 x 0.240 µm shape on the die edge. Pin n
-(n = 0 to 82) is centred 16.044 + 2.016 n µm from the die's west edge, on
-the M5 tracks of the slice (0.048 µm pitch, the pin pitch being 42 tracks).
+eight slices. Each pin is a 0.024 x 0.240 µm shape on the die edge, on the M5
+tracks of the slice (0.048 µm pitch, the pin pitch being 42 tracks).
+
+.. generated: south_pins
+
+83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-3, commit 7308153, abstract):
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 12 22 22
+   :widths: 40 12 18 18 12
 
    * - Pins, west to east
      - n
      - First centre (µm)
      - Last centre (µm)
+     - Layer
    * - ``smp_data[0]`` .. ``smp_data[31]``
      - 0 to 31
      - 16.044
      - 78.540
+     - M5
    * - ``smp_first``
      - 32
      - 80.556
      -
+     - M5
    * - ``smp_last``
      - 33
      - 82.572
      -
+     - M5
    * - ``smp_valid``
      - 34
      - 84.588
      -
+     - M5
    * - ``smp_ready``
      - 35
      - 86.604
      -
+     - M5
    * - ``clk``
      - 36
      - 88.620
      -
+     - M5
    * - ``rst_n``
      - 37
      - 90.636
      -
+     - M5
    * - ``dec_valid``
      - 38
      - 92.652
      -
+     - M5
    * - ``dec_ready``
      - 39
      - 94.668
      -
+     - M5
    * - ``dec_first``
      - 40
      - 96.684
      -
+     - M5
    * - ``dec_last``
      - 41
      - 98.700
      -
+     - M5
    * - ``dec_data[0]`` .. ``dec_data[31]``
      - 42 to 73
      - 100.716
      - 163.212
+     - M5
    * - ``dec_parity_errors[0]`` .. ``dec_parity_errors[8]``
      - 74 to 82
      - 165.228
      - 181.356
+     - M5
 
-The west edge carries the 101 APB and scan pins on M4 at a pitch of
-0.720 µm, from about 6 µm below the SRAM band southwards, in the order of the
-*idd_slice interface* document, section Pin order. The first pin (``pclk``)
-is centred at y = 84.300 µm in release-2 and, by the same rule, at 84.012 µm
-in the fixed outline, and the last (``scan_out[7]``) lies 72.000 µm below
-it. The north and east edges carry no pin.
+.. end generated: south_pins
+
+The west edge carries the APB and scan pins on M4, from about 6 µm below the
+SRAM band southwards, in the order of the *idd_slice interface* document,
+section Pin order. The north and east edges carry no pin.
+
+.. generated: west_pins
+
+The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-3, commit 7308153, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
+
+.. end generated: west_pins
 
 Keep-outs and routing over the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,22 +263,31 @@ Each net has ten straps at a pitch of 21.6 µm, and the two nets' straps lie
 1.6 µm apart. M8 carries horizontal straps of the same width and pitch below
 them, and M7, M6, M5, M2 and M1 complete the grid down to the rails.
 
+.. generated: straps
+
+M9 supply pins (run release-3, commit 7308153, abstract):
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 24 20
+   :widths: 10 10 44 14 22
 
    * - Net
-     - Strap k (k = 0 to 9), x from the die's west edge
-     - Centre of strap 0
-     - Run
+     - Straps
+     - Strap k, x from the die's west edge
+     - Width
+     - y
    * - VSS
+     - 10
      - 5.680 + 21.6 k to 7.280 + 21.6 k µm
-     - 6.480 µm
-     - release-2
+     - 1.600 µm
+     - 1.071 to 132.039 µm
    * - VDD
+     - 10
      - 8.880 + 21.6 k to 10.480 + 21.6 k µm
-     - 9.680 µm
-     - release-2
+     - 1.600 µm
+     - 1.071 to 132.039 µm
+
+.. end generated: straps
 
 The straps count from the core's west edge (5.4 µm from it for the first VSS
 strap), which lies 1.08 µm from the die edge in every outline, so their x
@@ -280,35 +303,29 @@ each net fed over its ten M9 pins. The drops of the slice and of the top add,
 and the requirements (section Targets) allow 3% per rail in all. The share
 left to the top is 3% less the slice's own drop.
 
+.. generated: drop
+
+Static drop at 0.7 V (run release-3, commit 7308153, sign-off ``ir``):
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 30 26
+   :widths: 20 40 40
 
    * - Rail
      - Slice's own drop
      - Left to the top
-     - Run
    * - VDD
-     - 0.64% (4.47 mV)
-     - 2.36% (16.5 mV)
-     - release-2
+     - 0.67% (4.66 mV)
+     - 2.33% (16.3 mV)
    * - VSS
-     - 0.90% (6.29 mV)
-     - 2.10% (14.7 mV)
-     - release-2
-   * - VDD
-     - 0.80% (5.6 mV)
-     - 2.20% (15.4 mV)
-     - eco-3
-   * - VSS
-     - 0.96% (6.74 mV)
-     - 2.04% (14.3 mV)
-     - eco-3
+     - 0.81% (5.68 mV)
+     - 2.19% (15.3 mV)
+
+.. end generated: drop
 
 The drop is taken at the typical corner (0.7 V) and rests on the SRAM power
-estimate (see Power). Until a run of the fixed outline gives its own figure,
-the top should plan on the smaller of the shares above, 2.04% on VSS
-(eco-3).
+estimate (see Power), so the top should keep a reserve on the share left to
+it.
 
 
 Clocks
@@ -320,94 +337,170 @@ port budgets count from the mean arrival of the clock at the slice's
 registers, not from the clock pin, so the top sees each slice as one clock
 sink whose insertion delay is that mean arrival.
 
+.. generated: clocks
+
+Clock arrivals (run release-3, commit 7308153; own OpenSTA reading, sign-off's mean in parentheses):
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 22 30 30
+   :widths: 10 8 24 28 30
 
    * - Clock
      - Corner
      - Insertion delay
-     - All registers
+     - All registers (count)
+     - Port registers from the mean (spread; count)
+   * - clk
+     - SS
+     - 314.6 ps (314.6)
+     - 293.1 to 370.5 ps (9153)
+     - +4.6 to +47.3 ps (42.7; 258)
+   * - clk
+     - FF
+     - 199.7 ps (199.7)
+     - 182.3 to 244.2 ps (9153)
+     - +5.9 to +44.4 ps (38.5; 258)
+   * - pclk
+     - SS
+     - 170.5 ps (170.5)
+     - 163.2 to 176.1 ps (203)
+     - -7.3 to +5.6 ps (12.9; 194)
+   * - pclk
+     - FF
+     - 103.3 ps (103.3)
+     - 98.5 to 107.6 ps (203)
+     - -4.9 to +4.3 ps (9.1; 194)
+
+.. end generated: clocks
+
+The insertion delay is the mean arrival over every register of the clock,
+flops and SRAMs, from the clock pin driven by the assumed BUFx8. Each
+register's arrival is the middle of its early and late arrival, with the 5%
+OCV derates. The range over all registers follows. The port registers are
+those that a path from an input port ends at or a path to an output port
+starts from, clock gates left out, and their range is counted from the mean.
+Sign-off holds every port register of ``clk`` to 5% of the period from the
+mean (62.5 ps):
+
+.. generated: port_skew
+
+Sign-off's port skew, func mode (run release-3, commit 7308153):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 12 48 12
+
+   * - Clock
+     - Corner
+     - Skew
+     - Limit
+     - Register that sets it
      - Port registers
    * - clk
      - SS
-     - 314.7 ps
-     - 290.4 to 355.6 ps
-     - -7.0 to +40.9 ps (47.9 ps)
+     - 47.4 ps
+     - 62.5 ps
+     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_/CLK``
+     - 258
+   * - clk
+     - TT
+     - 45.2 ps
+     - 62.5 ps
+     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_/CLK``
+     - 258
    * - clk
      - FF
-     - 199.6 ps
-     - 183.5 to 246.0 ps
-     - -4.6 to +46.4 ps (51.0 ps)
+     - 44.4 ps
+     - 62.5 ps
+     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_/CLK``
+     - 258
    * - pclk
      - SS
-     - 168.4 ps
-     - 163.0 to 173.4 ps
-     - -5.4 to +5.0 ps (10.3 ps)
+     - 7.3 ps
+     - 500.0 ps
+     - ``u_apb_regs/irq_framing$_SDFFE_PP0P_/CLK``
+     - 194
+   * - pclk
+     - TT
+     - 4.8 ps
+     - 500.0 ps
+     - ``u_apb_regs/g_pattern[0].pattern[9]$_DFF_P_/CLK``
+     - 194
    * - pclk
      - FF
-     - 101.6 ps
-     - 97.4 to 105.1 ps
-     - -4.2 to +3.5 ps (7.7 ps)
+     - 4.9 ps
+     - 500.0 ps
+     - ``u_apb_regs/taps[7]$_SDFF_PP0_/CLK``
+     - 194
 
-The insertion delay is the mean arrival over every register of the clock
-(9,147 on clk and 203 on pclk), from the clock pin driven by the assumed
-BUFx8. Each register's arrival is the middle of its early and late arrival,
-with the 5% OCV derates. The range over all registers follows. The port
-registers are those that a port path starts or ends at (92 on the sample
-port, 154 on the decoded port, 14 on the scan ports of clk, 194 on the APB
-and 2 on the scan ports of pclk), and their range is counted from the mean,
-with the spread in parentheses. The figures are release-2's final
-database, by our own OpenSTA reading (see Figures computed for these notes).
-The insertion delays equal sign-off's clock arrival figures of release-2.
-Sign-off holds every port register to 5% of the period from the mean
-(62.5 ps on clk), and read 46.4 ps in release-2 and 61.9 ps in eco-3.
+.. end generated: port_skew
+
+.. generated: port_registers
+
+The five earliest and five latest port registers of clk at SS, from the mean (run release-3, commit 7308153, own OpenSTA reading; a clock gate's enable is not a port register):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Arrival
+     - Register
+     - Port groups
+   * - +4.6 ps
+     - ``u_scheduler/u_siso/parity_errors[2]$_SDFFE_PP0P_``
+     - decoded out
+   * - +4.9 ps
+     - ``u_scheduler/u_siso/parity_errors[1]$_SDFFE_PP0P_``
+     - decoded out
+   * - +4.9 ps
+     - ``u_scheduler/u_siso/parity_errors[0]$_SDFFE_PP0P_``
+     - decoded out
+   * - +18.0 ps
+     - ``u_bmu/error1[33]$_DFFE_PP_``
+     - scan in clk
+   * - +19.7 ps
+     - ``u_scheduler/u_output_fifo.entry[2][16]$_DFFE_PP_``
+     - decoded out
+   * - +47.1 ps
+     - ``u_input_buffer.ram_addr[4]$_DFFE_PP_``
+     - sample in
+   * - +47.2 ps
+     - ``u_input_buffer.ram_wdata[63]$_DFFE_PP_``
+     - sample in
+   * - +47.2 ps
+     - ``u_input_buffer.ram_addr[2]$_DFFE_PP_``
+     - sample in
+   * - +47.3 ps
+     - ``u_input_buffer.ram_ce[3]$_SDFF_PN0_``
+     - sample in
+   * - +47.3 ps
+     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_``
+     - sample in
+
+.. end generated: port_registers
+
+The port registers of ``clk`` all arrive after the mean. The latest are the
+input buffer's SRAM write registers (``ram_ce``, ``ram_addr``,
+``ram_wdata``), which the sample inputs reach and which sit on the branches
+towards the SRAM band. A late capture register gives the sample inputs more
+setup time and less hold margin than a register at the mean (see the hold
+margins below).
 
 The registers on the chip side of the port paths (the spine's flops, the
 formatter's flops and the APB bridge) must be clocked at the slice's mean
 register arrival. The top balances each of them against the slice's clock pin
 plus the insertion delay above, not against the pin. The eight slices are
 identical, so one insertion delay serves the row, and the eight ``clk`` pins
-are balanced among themselves. From SS to FF the insertion delay falls by
-115.1 ps on clk and 66.8 ps on pclk (release-2). The top's own delay to its
-registers scales as well, so the balance must hold at both corners, and what
-stays unbalanced comes out of the setup slack at SS and the hold margin at FF
-(see below and Port timing).
+are balanced among themselves. The insertion delay falls from SS to FF, and
+the top's own delay to its registers scales as well, so the balance must hold
+at both corners. What stays unbalanced comes out of the setup slack at SS and
+the hold margin at FF (see Port timing).
 
-The hold margin left at the ports is the hold slack of the port paths at
-FF with the minimum delays of 0 ps. An input may change that much before the
-slice's mean register arrival, and an output changes at least that much after
-it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - Ports
-     - Inputs
-     - Outputs
-   * - Sample port
-     - 11.8 ps
-     - 144.6 ps
-   * - Decoded port
-     - 13.6 ps
-     - 81.4 ps
-   * - APB
-     - 12.9 ps
-     - 58.4 ps
-   * - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - 11.4 ps
-     - 48.0 ps
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - 16.3 ps
-     - 67.6 ps
-
-These are release-2's final database at FF in the functional mode, by our
-own OpenSTA reading with the flow's parasitics. The input margins are what the
-flow's hold repair left above its target of 10 ps, which it keeps for timing
-at the chip level. The earliest change of an input (the clock arrival at the
-top's launching register plus its shortest path) may therefore lead the
-slice's mean register arrival by at most about 11 ps.
+The hold margin left at the ports is the hold slack of the port paths at FF
+with the minimum delays of 0 ps (the last two columns of the port slack table
+in Port timing). An input may change that much before the slice's mean
+register arrival, and an output changes at least that much after it. Each
+margin is counted after the 8 ps hold uncertainty of the constraints.
 
 
 Port timing
@@ -515,32 +608,51 @@ for them, but must deliver a clean level and hold each reset low for at least
 two cycles of its clock with both clocks running (*idd_slice interface*
 document, section Resets).
 
-The worst setup slack of each group at SS in the functional mode, with the
-budgets above, is the following (release-2's final database, our own OpenSTA
-reading with the flow's parasitics):
+.. generated: port_slack
+
+Worst port slacks in the functional mode with the budgets above (run release-3, commit 7308153, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 36 16 16 16 16
 
    * - Ports
-     - From the inputs
-     - To the outputs
+     - Setup SS, inputs
+     - Setup SS, outputs
+     - Hold FF, inputs
+     - Hold FF, outputs
    * - Sample port
-     - 135.9 ps
-     - 441.2 ps
+     - 227.9 ps
+     - 437.3 ps
+     - 1.9 ps
+     - 144.9 ps
    * - Decoded port
-     - 274.8 ps
-     - 150.8 ps
-   * - APB (inputs to ``apb_prdata`` included)
-     - 250.2 ps
-     - 250.2 ps
+     - 267.0 ps
+     - 226.7 ps
+     - 15.4 ps
+     - 80.4 ps
+   * - APB
+     - 280.5 ps
+     - 280.5 ps
+     - 11.5 ps
+     - 56.8 ps
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - 481.0 ps
-     - 449.9 ps
+     - 473.6 ps
+     - 428.8 ps
+     - 11.3 ps
+     - 63.7 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 9155.7 ps
+     - 9143.2 ps
+     - 15.3 ps
+     - 61.3 ps
    * - ``rst_n``, ``presetn`` to their first stage
-     - 833.4 ps, 980.6 ps
+     - 836.9 ps, 973.9 ps
      -
+     -
+     -
+
+.. end generated: port_slack
 
 
 Reset, programming and interrupts
@@ -596,6 +708,10 @@ Every flop is a scan flop, and eight chains are stitched by location after
 placement. No chain mixes domains, and the clock gates' SE pins are on
 ``scan_en``, so every gate is open while the chains shift.
 
+.. generated: scan
+
+Scan chains (run release-3, commit 7308153, ``scan_chains.txt``, 9,350 flops; the longest takes 1,307 shift cycles, 13.07 µs at 100 MHz):
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 44 28
@@ -603,7 +719,7 @@ placement. No chain mixes domains, and the clock gates' SE pins are on
    * - Chain
      - Clock
      - Ports
-     - Flops, release-2
+     - Flops
    * - 0
      - clk
      - ``scan_in[0]``, ``scan_out[0]``
@@ -637,17 +753,17 @@ placement. No chain mixes domains, and the clock gates' SE pins are on
      - ``scan_in[7]``, ``scan_out[7]``
      - 203
 
+.. end generated: scan
+
 The chains are stitched anew in every run, so their lengths and order belong
-to one layout. The release-2 lengths are from its ``scan_chains.txt`` (9,350
-flops). Release-1 had six chains of 1,308, one of 1,307 and one of 203.
-A load of the longest chain takes 1,307 cycles, 13.1 µs at 100 MHz.
+to one layout.
 
 Each flop's QN drives the next flop's SI, so a chain of N flops inverts its
 data N times. The order of every chain, with the inversion rule in its
 header, is written beside the final database as ``scan_chains.txt``. The
-scan shift check shifted all eight chains through the final netlist and
-passed in release-1, eco-3 and release-2 (1,627 cycles in release-2, every
-measured length equal to the chain file's).
+project's scan shift check (``make scan-shift``, part of ``make signoff``)
+shifts all eight chains through the final netlist and requires every measured
+length to equal the chain file's; the release run's record gives its result.
 
 The tester shifts at 100 MHz, with ``clk`` and ``pclk`` both at 10 ns, and
 all eight chains can shift at once. During the shift the top must hold:
@@ -676,67 +792,103 @@ workload, five codewords back to back at full rate with every pin's activity
 annotated. The spine sends one codeword per 8,704 cycles to each slice, a
 little below that rate (specification, section Throughput).
 
+.. generated: power
+
+Power at TT on the workload (run release-3, commit 7308153, sign-off ``power``; the workload took 54.5 µs and 1,709 nJ):
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
    * - Part
      - One slice
      - Eight slices
-     - Run
    * - Total
-     - 31.28 mW
-     - 250.2 mW
-     - release-2
+     - 31.34 mW
+     - 250.7 mW
    * - Internal
-     - 14.31 mW
-     - 114.5 mW
-     - release-2
+     - 14.34 mW
+     - 114.7 mW
    * - Switching
-     - 7.09 mW
-     - 56.7 mW
-     - release-2
+     - 7.12 mW
+     - 56.9 mW
    * - Leakage
      - 0.89 mW
      - 7.1 mW
-     - release-2
    * - Added SRAM power, 1.5 mW per macro
      - 9.00 mW
      - 72.0 mW
-     - release-2
    * - Clock network
-     - 5.20 mW
-     - 41.6 mW
-     - release-2
+     - 5.27 mW
+     - 42.2 mW
    * - Sequential
      - 6.44 mW
      - 51.5 mW
-     - release-2
    * - Combinational
      - 8.69 mW
      - 69.5 mW
-     - release-2
    * - SRAM macros, estimate
      - 10.94 mW
      - 87.5 mW
-     - release-2
-   * - Total
-     - 31.25 mW
-     - 250.0 mW
-     - eco-3
+
+Of the 90,743 standard cells in the final netlist, 0 are SLVT (0.0%), 90,535 LVT and 208 RVT (run release-3, commit 7308153, ``idd_slice.v``).
+
+.. end generated: power
 
 Internal, switching, leakage and the added SRAM power add up to the total,
 and so do the clock network, sequential, combinational and SRAM parts. The
-eight slices are eight times one slice. The workload took 54.5 µs and 1,706 nJ
-(release-2). The SLVT share is 0.0% of 91,035 cells in release-2 and of
-90,641 cells in eco-3, against the requirements' limit of 32%, so the
-leakage has no SLVT part.
+eight slices are eight times one slice. The SLVT limit of the requirements is
+32% of the cells.
 
 The SRAM figure is an estimate. The SRAM Liberty is typical-only, and
 sign-off adds the requirements' 1.5 mW per macro to what that Liberty gives at
-the workload's gated activity, which is 9.0 mW of each slice's SRAM figure.
-The static drop (see Supplies) rests on the same estimate. Leakage is given
-at the typical corner only.
+the workload's gated activity (the row "Added SRAM power"). The static drop
+(see Supplies) rests on the same estimate. Leakage is given at the typical
+corner only.
+
+
+Latency
+-------
+
+The requirements' done condition asks that five back-to-back codewords each
+finish within 8,600 cycles. The ``workload`` run sends cw0 to cw4 with
+``smp_valid`` and ``dec_ready`` held high, and sign-off runs it on the RTL and
+on the synthesized and final netlists:
+
+.. generated: latency
+
+Latency of each codeword in cycles, workload run (run release-3, commit 7308153, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Codeword
+     - RTL
+     - Synthesized netlist
+     - Final netlist
+   * - cw0
+     - 8,412
+     - 8,412
+     - 8,412
+   * - cw1
+     - 8,412
+     - 8,412
+     - 8,412
+   * - cw2
+     - 8,412
+     - 8,412
+     - 8,412
+   * - cw3
+     - 8,412
+     - 8,412
+     - 8,412
+   * - cw4
+     - 8,412
+     - 8,412
+     - 8,412
+
+.. end generated: latency
 
 
 Hand-off views
@@ -781,14 +933,77 @@ per corner, because the model would otherwise add the driving cell's delay to
 every arc, and a session with both corners gives the fast model the slow
 clock-to-output.
 
-Release-2 wrote its views with the earlier form of ``make views`` (commit
-c5618fb), and its views are of release-2's outline (see The row). That form
-differs from the list above in three ways: the SDCs are plain copies of the
-committed constraints, which need the sign-off command's script to be read;
-the abstract's obstructions cover the bounding box of the slice's shapes
-(212.382 x 132.701 µm) rather than the die, and add the implant layers; and
-there is one SPEF. The present ``make views`` ran in none of release-1,
-eco-3 and release-2.
+``make views-check`` compares each timing model, arc by arc, with flat
+timing of the final netlist and SPEF at the same corner
+(``tests/views/README.rst``, Models against flat timing), and the abstract with
+the layout and the interface document's pin order:
+
+.. generated: model_check
+
+Largest difference between model and flat timing, in ps (run release-3, commit 7308153, ``make views-check``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc
+     - Arcs, SS / FF
+     - SS
+     - FF
+   * - Setup
+     - 182 / 182
+     - 0.000
+     - 0.000
+   * - Hold
+     - 178 / 178
+     - 0.000
+     - 0.000
+   * - Clock to output
+     - 176 / 176
+     - 0.000
+     - 0.000
+   * - Port to port
+     - 668 / 668
+     - 0.000
+     - 0.000
+
+.. end generated: model_check
+
+The model's arcs count from the slice's clock pin, so they include the
+insertion delay. By port group:
+
+.. generated: model_arcs
+
+Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-3, commit 7308153, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Ports
+     - SS
+     - FF
+   * - Sample port
+     - 95.6 / 201.7 / 560.4 to 569.9
+     - 6.9 / 160.3 / 367.6 to 369.0
+   * - Decoded port
+     - 6.3 / 230.1 / 597.2 to 723.3
+     - -27.6 / 158.3 / 339.8 to 449.4
+   * - APB
+     - 341.4 / 115.8 / 285.8 to 440.7
+     - 162.0 / 76.6 / 165.8 to 248.0
+   * - ``scan_in[0..6]``, ``scan_out[0..6]``
+     - -147.8 / 220.8 / 453.1 to 578.0
+     - -117.5 / 154.9 / 275.8 to 367.7
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - -66.2 / 104.1 / 307.1 to 310.8
+     - -47.7 / 70.4 / 173.9 to 174.1
+
+.. end generated: model_arcs
+
+A negative setup arc means that the input may arrive after the edge at the
+clock pin, because the capturing registers are clocked later. The models
+cover the functional mode only.
 
 The scan chain order (``scan_chains.txt``) stays beside the final database in
 the flow's results and is not among the views, so it must be taken from there
@@ -802,9 +1017,8 @@ The following were not checked, and the chip team should plan for them:
 
 * DRC. The kit has no sign-off deck. Sign-off runs the flow's KLayout deck
   on a sample of 10 µm windows, not on the whole die, and does not judge the
-  rules that stock blocks also break. In release-2 the deck ran on 62 of the
-  die's 308 windows and found no marker in the judged rules, while 24,522
-  markers in 15 rules that stock blocks break were not judged.
+  rules that stock blocks also break. The release run's record gives the
+  windows it ran on and the markers that it did not judge.
 * LVS. The kit has no LVS deck, so no device was extracted from the layout.
   Sign-off holds each cell's layout to its library's and traces the metal and
   vias of the GDS to every pin, supplies included.
@@ -813,8 +1027,8 @@ The following were not checked, and the chip team should plan for them:
   and the SRAM power, and so the static drop, are estimates. No DRC or LVS
   has seen the inside of an SRAM.
 * The row. Eight slices have not been placed, routed or timed together. The
-  timing models were not compared with flat timing of a row, and the port
-  loads are estimates (see Port timing).
+  timing models were compared with flat timing of the slice alone, not of a
+  row, and the port loads are estimates (see Port timing).
 * Test. Only the shift is constrained and simulated. No capture mode, test
   patterns or fault coverage exist.
 * Power. The drop is static only. Dynamic drop and current density were not
@@ -824,13 +1038,17 @@ The following were not checked, and the chip team should plan for them:
 Figures computed for these notes
 --------------------------------
 
-The clock arrivals, port register ranges and port slacks marked as our own
-OpenSTA reading were computed on release-2's final database with OpenROAD on
-one thread, one corner per session. Each session read the kit's LVT, SLVT
-and RVT NLDM libraries of its corner with the SRAM Liberty, the flow's final
-SPEF and the committed functional constraints, after ``clock_tree_built``
-was set so that the budgets found their reference registers, and propagated
-both clocks. The mean arrival of each clock agreed with the one that the
-constraints' script computes and with sign-off's figure. Sign-off extracts
-its own parasitics, so its slacks can differ from these by a few ps.
+The tables marked as our own OpenSTA reading come from
+``doc/figures/port_figures.tcl``, which ``make notes`` runs once for SS and
+once for FF, each in a session of its own. Each session reads what the chip
+team receives: the final netlist ``idd_slice.v``, the corner's SPEF and the
+stand-alone ``idd_slice_func.sdc``, with the kit's LVT and RVT NLDM libraries
+of the corner and the SRAM Liberty, and propagates both clocks. Its mean
+arrival is shown beside sign-off's in the clock table. Sign-off extracts its
+own parasitics and picks its own reference register at each corner, so its
+slacks can differ from these by a few ps.
 
+``doc/figures/notes_tables.py`` then writes every generated table from the
+build folder of the named run, and stops on a missing file, figure or report
+item, or an unparsed line. With ``--check`` it writes nothing and fails when
+the notes differ from what it would write.

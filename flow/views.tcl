@@ -8,14 +8,8 @@ file mkdir $out
 # One corner a session. With both corners loaded, the fast model takes the slow
 # corner's clock-to-output and would hide hold misses at the top level.
 set tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT RVT} {
-  foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-    OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
-    SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $platform $tag
 
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]

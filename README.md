@@ -114,6 +114,7 @@ check in the other. Other targets:
 | `make views` | GDS, LEF, netlist, SPEF at each corner, stand-alone SDCs by mode and SS and FF timing models in `build/views` |
 | `make views-check` | the models against flat timing and the LEF against the layout, each with its self-test |
 | `make picture-routed` | `runs/routed.png` from the final layout |
+| `make notes NOTES_RUN=NAME` | the generated tables of `doc/integration.rst` from a build folder's sign-off report, views and views' check (`doc/figures`) |
 | `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 4 h from an empty build folder); `SIGNOFF_FLAGS="--release --record"` makes it the release run and writes `runs/signoff.csv` |
 | `make scan-shift`, `make check-final`, `make latency` | the project's own checks on the final layout |
 
@@ -137,5 +138,5 @@ Icarus Verilog 13 and Python 3 with NumPy and pytest.
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS configuration and hooks (`flow/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review and integration notes; `doc/figures` writes the notes' tables |
 | `runs/` | table of runs and a record of each deciding run |
