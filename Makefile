@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
-# Extra flags of the full sign-off run, e.g. SIGNOFF_FLAGS="--release --record"
+# Extra flags of the full sign-off run: SIGNOFF_FLAGS=--release applies the
+# release bars. The sign-off command refuses --record with --release, so the
+# record (runs/signoff.csv) is written by a sign-off run of its own.
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/idd_slice.toml
 

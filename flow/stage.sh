@@ -22,16 +22,18 @@ case $action in
   keep)
     mapfile -t outputs < <(ls -d "$results/$prefix"* "$logs/$prefix"* "$reports/$prefix"* 2> /dev/null | sort)
     if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ] && [ ${#outputs[@]} -gt 0 ]; then
-      # Synthesis also writes clock_period.txt and mem.json without a stage
-      # prefix. Left older than the checkout's SDC, they made ORFS redo synthesis
-      # (release-3).
+      # Every result of the stage gets one date, so that none is newer than
+      # another that ORFS makes from it. Synthesis also reads the objects and
+      # writes clock_period.txt and mem.json without a stage prefix: left older
+      # than the checkout's SDC, they made ORFS redo synthesis (release-3), and
+      # dated after the results, a few microseconds were enough to do the same
+      # (release-1.0). They are dated one second before the results.
+      now=$(date +%s)
       if [ "$stage" = synth ]; then
-        [ -d "$work/objects" ] && find "$work/objects" -exec touch {} +
-        outputs+=("$results/clock_period.txt" "$results/mem.json")
+        [ -d "$work/objects" ] && find "$work/objects" -exec touch -d "@$((now - 1))" {} +
+        touch -c -d "@$((now - 1))" "$results/clock_period.txt" "$results/mem.json"
       fi
-      for output in "${outputs[@]}"; do
-        touch -c "$output"
-      done
+      touch -c -d "@$now" "${outputs[@]}"
       echo "stage $stage: inputs unchanged, ${#outputs[@]} results kept"
     else
       rm -f "$stamp" "$results/$prefix"*

@@ -115,7 +115,7 @@ check in the other. Other targets:
 | `make views-check` | the models against flat timing and the LEF against the layout, each with its self-test |
 | `make picture-routed` | `runs/routed.png` from the final layout |
 | `make notes NOTES_RUN=NAME` | the generated tables of `doc/integration.rst` from a build folder's sign-off report, views and views' check (`doc/figures`) |
-| `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 4 h from an empty build folder); `SIGNOFF_FLAGS="--release --record"` makes it the release run and writes `runs/signoff.csv` |
+| `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 4 h from an empty build folder); `SIGNOFF_FLAGS=--release` makes it the release run; `runs/signoff.csv` is written by a separate `signoff run signoff/idd_slice.toml --record` |
 | `make scan-shift`, `make check-final`, `make latency` | the project's own checks on the final layout |
 
 `make signoff` reruns only the flow stages whose inputs changed in content
