@@ -23,7 +23,7 @@ its run and its verdict).
 
 .. generated: summary
 
-Sign-off figures of run release-3, commit 7308153:
+Sign-off figures of run release-1.0, commit 0f9266a:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ Sign-off figures of run release-3, commit 7308153:
    * - Figure
      - Value
    * - Sign-off verdict
-     - SIGNOFF PASS: 29 checks passed, 5 not applicable, 0 other
+     - SIGNOFF PASS with the release bars: 29 checks passed, 5 not applicable, 0 other
    * - Die
      - 213.03 x 133.11 µm (28,356 µm²)
    * - Setup WNS, SS (func, shift)
@@ -145,7 +145,7 @@ tracks of the slice (0.048 µm pitch, the pin pitch being 42 tracks).
 
 .. generated: south_pins
 
-83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-3, commit 7308153, abstract):
+83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-1.0, commit 0f9266a, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ section Pin order. The north and east edges carry no pin.
 
 .. generated: west_pins
 
-The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-3, commit 7308153, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
+The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-1.0, commit 0f9266a, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
 
 .. end generated: west_pins
 
@@ -265,7 +265,7 @@ them, and M7, M6, M5, M2 and M1 complete the grid down to the rails.
 
 .. generated: straps
 
-M9 supply pins (run release-3, commit 7308153, abstract):
+M9 supply pins (run release-1.0, commit 0f9266a, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ left to the top is 3% less the slice's own drop.
 
 .. generated: drop
 
-Static drop at 0.7 V (run release-3, commit 7308153, sign-off ``ir``):
+Static drop at 0.7 V (run release-1.0, commit 0f9266a, sign-off ``ir``):
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ sink whose insertion delay is that mean arrival.
 
 .. generated: clocks
 
-Clock arrivals (run release-3, commit 7308153; own OpenSTA reading, sign-off's mean in parentheses):
+Clock arrivals (run release-1.0, commit 0f9266a; own OpenSTA reading, sign-off's mean in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +384,7 @@ mean (62.5 ps):
 
 .. generated: port_skew
 
-Sign-off's port skew, func mode (run release-3, commit 7308153):
+Sign-off's port skew, func mode (run release-1.0, commit 0f9266a):
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ Sign-off's port skew, func mode (run release-3, commit 7308153):
 
 .. generated: port_registers
 
-The five earliest and five latest port registers of clk at SS, from the mean (run release-3, commit 7308153, own OpenSTA reading; a clock gate's enable is not a port register):
+The five earliest and five latest port registers of clk at SS, from the mean (run release-1.0, commit 0f9266a, own OpenSTA reading; a clock gate's enable is not a port register):
 
 .. list-table::
    :header-rows: 1
@@ -479,12 +479,13 @@ The five earliest and five latest port registers of clk at SS, from the mean (ru
 
 .. end generated: port_registers
 
-The port registers of ``clk`` all arrive after the mean. The latest are the
-input buffer's SRAM write registers (``ram_ce``, ``ram_addr``,
-``ram_wdata``), which the sample inputs reach and which sit on the branches
-towards the SRAM band. A late capture register gives the sample inputs more
-setup time and less hold margin than a register at the mean (see the hold
-margins below).
+In release-1.0 the port registers of ``clk`` all arrive after the mean. The
+latest are the input buffer's SRAM write registers (``ram_ce``, ``ram_addr``,
+``ram_wdata``), which the sample inputs reach. They sit beside the SRAM pins
+at the north edge, on a leaf buffer of the register tree that is driven from
+a second-level buffer about 36 µm west and 40 µm south of it. A late capture
+register gives the sample inputs more setup time and less hold margin than a
+register at the mean (see the hold margins below).
 
 The registers on the chip side of the port paths (the spine's flops, the
 formatter's flops and the APB bridge) must be clocked at the slice's mean
@@ -610,7 +611,7 @@ document, section Resets).
 
 .. generated: port_slack
 
-Worst port slacks in the functional mode with the budgets above (run release-3, commit 7308153, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
+Worst port slacks in the functional mode with the budgets above (run release-1.0, commit 0f9266a, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +711,7 @@ placement. No chain mixes domains, and the clock gates' SE pins are on
 
 .. generated: scan
 
-Scan chains (run release-3, commit 7308153, ``scan_chains.txt``, 9,350 flops; the longest takes 1,307 shift cycles, 13.07 µs at 100 MHz):
+Scan chains (run release-1.0, commit 0f9266a, ``scan_chains.txt``, 9,350 flops; the longest takes 1,307 shift cycles, 13.07 µs at 100 MHz):
 
 .. list-table::
    :header-rows: 1
@@ -794,7 +795,7 @@ little below that rate (specification, section Throughput).
 
 .. generated: power
 
-Power at TT on the workload (run release-3, commit 7308153, sign-off ``power``; the workload took 54.5 µs and 1,709 nJ):
+Power at TT on the workload (run release-1.0, commit 0f9266a, sign-off ``power``; the workload took 54.5 µs and 1,709 nJ):
 
 .. list-table::
    :header-rows: 1
@@ -831,7 +832,7 @@ Power at TT on the workload (run release-3, commit 7308153, sign-off ``power``; 
      - 10.94 mW
      - 87.5 mW
 
-Of the 90,743 standard cells in the final netlist, 0 are SLVT (0.0%), 90,535 LVT and 208 RVT (run release-3, commit 7308153, ``idd_slice.v``).
+Of the 90,743 standard cells in the final netlist, 0 are SLVT (0.0%), 90,535 LVT and 208 RVT (run release-1.0, commit 0f9266a, ``idd_slice.v``).
 
 .. end generated: power
 
@@ -857,7 +858,7 @@ on the synthesized and final netlists:
 
 .. generated: latency
 
-Latency of each codeword in cycles, workload run (run release-3, commit 7308153, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
+Latency of each codeword in cycles, workload run (run release-1.0, commit 0f9266a, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
 
 .. list-table::
    :header-rows: 1
@@ -940,7 +941,7 @@ the layout and the interface document's pin order:
 
 .. generated: model_check
 
-Largest difference between model and flat timing, in ps (run release-3, commit 7308153, ``make views-check``):
+Largest difference between model and flat timing, in ps (run release-1.0, commit 0f9266a, ``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -974,7 +975,7 @@ insertion delay. By port group:
 
 .. generated: model_arcs
 
-Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-3, commit 7308153, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
+Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-1.0, commit 0f9266a, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
 
 .. list-table::
    :header-rows: 1

@@ -10,39 +10,53 @@ register file and full scan.
 
 ![Routed layout of idd_slice](runs/routed.png)
 
-The picture is the final layout of run release-3 (die 213.03 x 133.11 µm),
+The picture is the final layout of release 1.0 (die 213.03 x 133.11 µm),
 with the SRAM band along the north edge, the APB and scan pins on the west
 edge and both wide buses on the south edge. `runs/placed.png` shows the same
 placement by unit: BMU green, SOVA blue, SISO orange, scheduler and output
 FIFO purple, register file cyan, SRAMs dark grey and the port registers black.
 
-The sign-off command gives SIGNOFF PASS for `idd_slice` on run release-3, and
-the project's own checks pass on the same layout. The layout was built by
-`make signoff` from a clean checkout of commit 7308153. The sign-off command and
-the own checks ran by `make signoff` on a clean checkout of commit bbb3c80,
-whose flow stages were all kept from release-3 by content, since no input of
-any stage differs between the two commits (`runs/release-3.rst`). Release 1.0
-has not been made: it needs `make signoff` with an empty build folder at the
-release commit and `signoff run --release`. The figures below come from
-release-3.
+## Release 1.0
+
+Release 1.0 is commit 0f9266a. Its run, release-1.0 (`runs/release-1.0.rst`),
+was made on a fresh clone of that commit with an empty build folder:
+
+- `make signoff SIGNOFF_FLAGS="--release --record"` built the layout from RTL
+  to GDS, wrote the hand-off views and ran the project's own checks, which all
+  passed. Its sign-off step stopped at once, because the sign-off command
+  refuses `--record` together with `--release`.
+- `signoff run signoff/idd_slice.toml --release` on the same checkout and build
+  folder then gave **SIGNOFF PASS** for `idd_slice` with the release bars: 29 checks
+  passed and 5 not applicable (frozen, antenna, rebuilt, levels, faults).
+- `signoff run signoff/idd_slice.toml --record` on a second clone of 0f9266a,
+  with a copy of the layout, wrote `runs/signoff.csv` (SIGNOFF PASS; the file equals the one committed
+  before byte for byte).
+
+The figures below come from that run and no other. The layout is
+byte-identical to that of the earlier run release-3. Later commits change no
+input of the layout. They correct the Makefile's advice on the flags, date a
+kept stage's results at one instant, move the views' library list into a
+file of its own (the fast model written with it on release-3's database
+equals the earlier one apart from its date), and add the integration notes'
+generated tables and the records.
 
 ## Targets
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, setup 40 ps, hold 8 ps | setup WNS +27.8 ps (SS), hold WNS +0.3 ps (SS) and +1.7 ps (FF), both modes, extracted | release-3 | met |
-| APB clock | 10 ns, setup 200 ps | inside the slack check above | release-3 | met |
-| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 47.4 ps of 62.5 | release-3 | met |
-| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-3 (`bench`, `gatesim`) | met |
-| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-3 | met |
-| Starting utilization | 53% of the rows outside SRAMs and halos | 53.1% at the floorplan (`make check-final`) | release-3 | met |
-| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-3 | met |
-| SLVT share | at most 32% of cells | 0.0% of 90,743 cells | release-3 | met |
-| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.67% (4.66 mV), VSS 0.81% (5.68 mV) at 31.34 mW on the workload | release-3 | met (SRAM power is an estimate) |
-| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 25.8 ps | release-3 | met |
-| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,451 at synthesis, 90,743 placed and routed | release-3 | met against the corrected plan; 1.8 times the requirements' estimate |
-| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on 62 of 308 windows; metal trace clean | release-3 | met, with the limits below |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release-3 | met |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, uncertainty 40 ps (setup) and 8 ps (hold) | setup WNS +27.8 ps (SS), hold WNS +0.3 ps (SS) and +1.7 ps (FF), both modes, extracted | release-1.0 | met |
+| APB clock | 10 ns, uncertainty 200 ps (setup) | inside the slack check above | release-1.0 | met |
+| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 47.4 ps of 62.5 | release-1.0 | met |
+| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-1.0 (`bench`, `gatesim`) | met |
+| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-1.0 | met |
+| Starting utilization | 53% of the rows outside SRAMs and halos | 53.4% at the floorplan, 55.4% after placement repair (`make check-final`) | release-1.0 | met |
+| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-1.0 | met |
+| SLVT share | at most 32% of cells | 0.0% of 90,743 cells | release-1.0 | met |
+| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.67% (4.66 mV), VSS 0.81% (5.68 mV) at 31.34 mW on the workload | release-1.0 | met (SRAM power is an estimate) |
+| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 25.8 ps | release-1.0 | met |
+| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,451 at synthesis, 90,743 placed and routed | release-1.0 | met against the corrected plan; 1.8 times the requirements' estimate |
+| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on 62 of 308 windows; metal trace clean | release-1.0 | met, with the limits below |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | release-1.0 | met |
 
 ## What is closed and what is open
 
@@ -53,34 +67,44 @@ Closed:
   (100% of lines and branches) and `mutants` (30 of 30 over all modules, 19 of
   20 in control logic) pass. The control survivor is proved equivalent by
   k-induction (`tests/formal`), which the sign-off command itself cannot decide.
-- Release-3 passes every sign-off check in both modes at SS, TT and FF on its
-  own extraction, and the project's own checks: the scan shift through all
-  eight chains on the project's cell models (`tests/scan`), the four-state
-  reset check, the floorplan, pin and SLVT checks, the bench's latency runs
-  and the hand-off views' checks (`make views-check`).
+- Release 1.0 passes every sign-off check in both modes at SS, TT and FF on
+  its own extraction, with the release bars, and the project's own checks:
+  the scan shift through all eight chains on the project's cell models
+  (`tests/scan`), the four-state reset check, the floorplan, pin and SLVT
+  checks, the bench's latency runs and the hand-off views' checks
+  (`make views-check`).
+- The hand-off views (`make views`) and the integration notes
+  (`doc/integration.rst`), whose tables are written from release-1.0's build
+  folder by `make notes`.
 - The hold ECO is a scripted stage of the final report, the `scan_en` net is a
   tree by location, the port registers are held together after the tree, and
   the outline is fixed.
 
 Open:
-- Release 1.0: `make signoff` with an empty build folder at the release commit,
-  then `signoff run --release`.
 - Hold margin for the row of eight. 206 endpoints stay below the flow's 10 ps
   hold margin after the ECO, the worst at +0.3 ps (SS) on a scan link between
-  two gated subtrees. 184 are flop-to-flop paths that a cell swap cannot reach.
-  Flat timing at the top reads hold a few ps worse than the block alone, so
-  these can miss there (`runs/release-3.rst`).
-- Port skew is 47.4 ps in release-3 and 46.4 ps in release-2. The port-register
-  step of cts-3 narrowed the spread at the tree but did not move the sign-off
-  figure, and which registers set it has not been found.
+  two gated subtrees; sign-off's hold uncertainty of 8 ps comes on top. 184
+  are flop-to-flop paths that a cell swap cannot reach. Flat timing at the top
+  reads hold a few ps worse than the block alone, so the row must be timed
+  flat. A buffer ECO on the routed database was tried and its detailed route
+  did not converge (`runs/release-1.0.rst`).
+- Port skew is 47.4 ps of 62.5. It is set by the input buffer's SRAM write
+  registers, which sit beside the SRAM pins on a late leaf of the register
+  tree; every clk port register is clocked after the mean
+  (`runs/release-1.0.rst`, Port skew).
 - DRC ran on 62 of the die's 308 windows, as sign-off samples them, and 24,888
   markers in 17 stock-block rules are not judged. ASAP7 has no LVS deck, so LVS
   is a metal trace to the cells' pins. SRAM timing and power rest on
   typical-only fakeram views and are estimates.
 - The scan shift check shifts only: no capture cycle and one phase between the
   two clocks. The timing models cover the functional mode.
-- The integration notes (`doc/integration.rst`) give most figures from
-  release-2's layout.
+- The scan shift check names every master of the netlist in its model or stub
+  lists, so a new master stops it until it is listed (seen once, in release-3).
+- The `final_reliability` run (codeword cw11) is an extra bench of the
+  sign-off configuration: it counts for sign-off's `coverage` and `mutants`
+  but not at a release, and sign-off's `bench` and `gatesim` do not run it.
+  The project's `make latency` runs it with the other twelve (13 passed in
+  release-1.0).
 
 ## RTL freeze
 
