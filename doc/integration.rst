@@ -1052,4 +1052,6 @@ slacks can differ from these by a few ps.
 ``doc/figures/notes_tables.py`` then writes every generated table from the
 build folder of the named run, and stops on a missing file, figure or report
 item, or an unparsed line. With ``--check`` it writes nothing and fails when
-the notes differ from what it would write.
+the notes differ from what it would write. On release-1.0's build folder it
+passed on these notes and failed on a copy in which one scan chain's length
+was changed from 1,307 to 1,308.
