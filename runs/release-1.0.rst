@@ -13,10 +13,23 @@ gives it:
       SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 2. ``signoff run signoff/idd_slice.toml -j 8 --release`` on the same checkout
-   and build folder, from 20:39: SIGNOFF PASS with the release bars, 29 checks passed and 5 not applicable, in 34 min.
+   and build folder, from 20:39: SIGNOFF PASS with the release bars, 29
+   checks passed and 5 not applicable, in 34 min.
 3. ``signoff run signoff/idd_slice.toml -j 6 --record`` on a second clone of
    0f9266a, with a copy of the first clone's ``build/flow/results``, from
-   20:37: SIGNOFF PASS, 28 checks passed; ``record`` not applicable; the file equals the committed one byte for byte. It wrote ``runs/signoff.csv``.
+   20:37: SIGNOFF PASS, 28 checks passed and ``record`` not applicable. It
+   wrote ``runs/signoff.csv``, which equals the committed file byte for byte.
+4. ``make -o finish signoff SIGNOFF_FLAGS=--release JOBS=8`` in the first
+   clone, from 21:53 to 22:40. ``-o finish`` keeps the flow's stages as step 1
+   built them, and make ran the views, the sign-off command with the release
+   bars (SIGNOFF PASS, 29 checks passed and 5 not applicable) and the own
+   checks, which all passed again; make ended with status 0. The integration
+   notes' tables check (``notes_tables.py --check``) agreed with this build
+   folder afterwards.
+
+A dry run of that command (``make -n``) started the sign-off step for real,
+since its recipe line calls ``$(MAKE)``, and it was stopped after about 30
+minutes, before step 4 began.
 
 A second ``make signoff SIGNOFF_FLAGS=--release`` in the first clone, started
 at 20:37 to run the sign-off step through make, began to redo synthesis and
@@ -85,11 +98,13 @@ What the tools said
    PASS  record       17 of 17 items passed
    figures: bench_throughput_mbps=389.4 bench_latency_cycles=8412 synth_cells=89451 die_area_um2=28356 core_area_um2=27613 cell_area_um2=12330 wire_length_um=3.8646e+05 power_mw=31.343 period_ns=1.25 setup_slack_ns=0.027813 hold_slack_ns=0.000289 timed_endpoints=38468 exceptions=18 excepted_endpoints=776 max_delays_ns=1.25
    SIGNOFF PASS idd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make rc=0                                                                 (step 4)
 
 Own checks
 ----------
 
-The own checks ran in step 1, on the final layout, with ``make -k``:
+The own checks ran in steps 1 and 4, on the final layout, with ``make -k``,
+and gave the same lines both times:
 
 ::
 

@@ -28,6 +28,10 @@ was made on a fresh clone of that commit with an empty build folder:
 - `signoff run signoff/idd_slice.toml --release` on the same checkout and build
   folder then gave **SIGNOFF PASS** for `idd_slice` with the release bars: 29 checks
   passed and 5 not applicable (frozen, antenna, rebuilt, levels, faults).
+- `make -o finish signoff SIGNOFF_FLAGS=--release` in the same clone, which
+  keeps the flow's stages as built above, then ran the views, the sign-off
+  command with the release bars and the own checks in one make: SIGNOFF PASS
+  (29 checks), every own check passed, exit status 0.
 - `signoff run signoff/idd_slice.toml --record` on a second clone of 0f9266a,
   with a copy of the layout, wrote `runs/signoff.csv` (SIGNOFF PASS; the file equals the one committed
   before byte for byte).
