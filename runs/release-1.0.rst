@@ -125,20 +125,43 @@ Hold margin
 -----------
 
 The ECO left 206 endpoints below the flow's 10 ps hold margin
-(``6_eco_unmet.rpt``), as in release-3. 184 are flop-to-flop paths with no
-cell between (143 scan links into an SI pin, the rest the SOVA's and SISO's
-delay lines into a D pin), which a swap cannot reach, and 22 pass only cells
-that were already swapped. Sign-off times hold with 8 ps of hold uncertainty,
-so the worst endpoint (+0.3 ps at SS) has 8.3 ps before it misses with no
-uncertainty.
+(``6_eco_unmet.rpt``), as in release-3; 143 of them end on an SI pin and 63
+on a D pin. 184 are flop-to-flop paths with no cell between (129 scan links
+into an SI pin, and 55 links of the SOVA's and SISO's delay lines into a D
+pin), which a swap cannot reach, and 22 pass only cells that were already
+swapped. Sign-off times hold with 8 ps of hold uncertainty, so the worst
+endpoint (+0.3 ps at SS) has 8.3 ps before it misses with no uncertainty.
 
 A buffer ECO on the routed database was tried on a copy of the final
 database (not part of the flow). Inserting a ``BUFx2_ASAP7_75t_R`` before
 each of the 206 endpoints placed legally, but the detailed route that followed
 in the same session did not converge: 909,324 violations at 30% of its first
-iteration, at 30 GB, and it was stopped. Reaching these endpoints needs the
-ECO to keep the global routing guides of the untouched nets, or a larger hold
-margin at global route.
+iteration, at 30 GB, and it was stopped. Its log shows why: the incremental
+global route handed the router guides for every net (782,518 guides), and
+track assignment ran for all of them while their routed wires stayed in
+place. A buffer ECO therefore either reroutes the whole block from the kept
+guides, at about the cost of the first detailed route (1 h 32 min here), or
+needs a router run limited to the new and changed nets.
+
+Two readings on copies of release-1.0's databases, outside the flow, show
+where the 206 endpoints come from:
+
+* At global route, after the stage's repair to the 10 ps margin, OpenROAD's
+  estimated parasitics put all 206 endpoints between +6.9 and +18.1 ps (133
+  of them below 12 ps); after routing and extraction they lie between +0.3
+  and +10 ps. The median loss from global route to the routed block is
+  2.7 ps, the largest 10.3 ps, on the worst endpoint, whose launch and
+  capture flops hang on two different clock gates. A larger margin at global
+  route would reach them only at a high price: 3,639 endpoints lie below
+  16 ps there, and 9,518 below 20 ps.
+* Of the 184 flop-to-flop endpoints, 129 are scan links into an SI pin. Of
+  these, 16 join flops under two different clock gates, 110 join flops on
+  different leaves of one gate, 2 join flops on different leaves of the
+  ungated tree, and 1 joins flops on one leaf. The other 55 are delay-line
+  links into a D pin, all between different leaves of one gate. On such a
+  link the data path is one flop and a short wire, so its hold slack rests
+  on the skew between the two clock leaves. The scan stitch orders flops by
+  location before the tree is built, and does not see the leaves.
 
 Port skew
 ---------

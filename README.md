@@ -36,13 +36,20 @@ was made on a fresh clone of that commit with an empty build folder:
   with a copy of the layout, wrote `runs/signoff.csv` (SIGNOFF PASS; the file equals the one committed
   before byte for byte).
 
-The figures below come from that run and no other. The layout is
-byte-identical to that of the earlier run release-3. Later commits change no
-input of the layout. They correct the Makefile's advice on the flags, date a
-kept stage's results at one instant, move the views' library list into a
-file of its own (the fast model written with it on release-3's database
-equals the earlier one apart from its date), and add the integration notes'
-generated tables and the records.
+Run repro-1.0 (`runs/repro-1.0.rst`) then made the release run in one
+command: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit
+0202b6e with an empty build folder built the layout and the views, gave
+**SIGNOFF PASS** with the release bars (29 checks) and passed every own check,
+and ended with exit status 0. Its layout, views and sign-off figures equal release-1.0's
+(the GDS and SPEFs apart from their date stamps).
+
+The figures below come from release-1.0 and no other; repro-1.0 gave the
+same. The layout is byte-identical to that of the earlier run release-3.
+Commits after 0f9266a change no input of the layout. They correct the
+Makefile's advice on the flags, date a kept stage's results at one instant,
+move the views' library list into a file of its own (the fast model written
+with it on release-3's database equals the earlier one apart from its date),
+and add the integration notes' generated tables and the records.
 
 ## Targets
 
@@ -91,7 +98,11 @@ Open:
   are flop-to-flop paths that a cell swap cannot reach. Flat timing at the top
   reads hold a few ps worse than the block alone, so the row must be timed
   flat. A buffer ECO on the routed database was tried and its detailed route
-  did not converge (`runs/release-1.0.rst`).
+  did not converge, because the router took every net again. All but one
+  of the 184 flop-to-flop endpoints join flops on different clock leaves (129
+  of them are scan links), so their hold rests on the skew between the
+  leaves; the scan stitch orders flops before the tree and does not see them
+  (`runs/release-1.0.rst`, Hold margin).
 - Port skew is 47.4 ps of 62.5. It is set by the input buffer's SRAM write
   registers, which sit beside the SRAM pins on a late leaf of the register
   tree; every clk port register is clocked after the mean
@@ -104,6 +115,9 @@ Open:
   two clocks. The timing models cover the functional mode.
 - The scan shift check names every master of the netlist in its model or stub
   lists, so a new master stops it until it is listed (seen once, in release-3).
+- `make -n signoff` is no dry run: the recipe's line that runs the sign-off
+  command also calls `$(MAKE)` for the own checks, and make executes such a
+  line even under `-n`.
 - The `final_reliability` run (codeword cw11) is an extra bench of the
   sign-off configuration: it counts for sign-off's `coverage` and `mutants`
   but not at a release, and sign-off's `bench` and `gatesim` do not run it.
