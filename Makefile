@@ -7,7 +7,7 @@ JOBS ?= 8
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/idd_slice.toml
 
-.PHONY: all ci ci-function ci-layout test model-test cases units bench fourstate formal function signoff own-checks scan-shift check-final latency clean
+.PHONY: all ci ci-function ci-layout test model-test cases units bench fourstate formal function signoff signoff-checks signoff-command own-checks scan-shift check-final latency clean
 
 all: ci
 
@@ -55,12 +55,17 @@ function:
 
 # FULL SIGN-OFF (outside CI)
 # The sign-off command judges the layout, and the project's own checks cover
-# what it does not measure. Every check runs even when an earlier one fails.
+# what it does not measure. The sub-make's -k runs every check even when an
+# earlier one fails. Its line must hold nothing but $(MAKE), because make runs
+# such a line under -n and passes the dry run on to it.
 signoff: views
-	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+	$(MAKE) -k signoff-checks
+
+# The own checks wait for the sign-off command, also under -j.
+signoff-checks: signoff-command .WAIT own-checks
+
+signoff-command:
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # PROJECT'S OWN CHECKS ON THE FINAL LAYOUT
 own-checks: scan-shift fourstate check-final latency views-check

@@ -95,9 +95,10 @@ Open:
 - Hold margin for the row of eight. 206 endpoints stay below the flow's 10 ps
   hold margin after the ECO, the worst at +0.3 ps (SS) on a scan link between
   two gated subtrees; sign-off's hold uncertainty of 8 ps comes on top. 184
-  are flop-to-flop paths that a cell swap cannot reach. Flat timing at the top
-  reads hold a few ps worse than the block alone, so the row must be timed
-  flat. A buffer ECO on the routed database was tried and its detailed route
+  are flop-to-flop paths that a cell swap cannot reach. The flow keeps the
+  margin inside the block for the row, because flat timing across the row can
+  read hold worse than the block alone. A buffer ECO on the routed database
+  was tried and its detailed route
   did not converge, because the router took every net again. All but one
   of the 184 flop-to-flop endpoints join flops on different clock leaves (129
   of them are scan links), so their hold rests on the skew between the
@@ -115,9 +116,6 @@ Open:
   two clocks. The timing models cover the functional mode.
 - The scan shift check names every master of the netlist in its model or stub
   lists, so a new master stops it until it is listed (seen once, in release-3).
-- `make -n signoff` is no dry run: the recipe's line that runs the sign-off
-  command also calls `$(MAKE)` for the own checks, and make executes such a
-  line even under `-n`.
 - The `final_reliability` run (codeword cw11) is an extra bench of the
   sign-off configuration: it counts for sign-off's `coverage` and `mutants`
   but not at a release, and sign-off's `bench` and `gatesim` do not run it.
@@ -167,7 +165,8 @@ at which every recorded run was made unless its record says otherwise.
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform
 (`FLOW_HOME`), Yosys with its built-in slang front end, OpenROAD, Verilator 5,
-Icarus Verilog 13 and Python 3 with NumPy and pytest.
+Icarus Verilog 13, Python 3 with NumPy and pytest, and GNU make 4.4 or later
+(`make signoff` orders its steps with `.WAIT`).
 
 ## Repository
 
