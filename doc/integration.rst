@@ -924,20 +924,65 @@ Hand-off views
    * - ``idd_slice_slow.lib``, ``idd_slice_fast.lib``
      - Timing models at SS and FF in the functional mode, cell
        ``idd_slice``, with VDD and VSS as supply pins
+   * - ``idd_slice_shift_slow.lib``, ``idd_slice_shift_fast.lib``
+     - Timing models at SS and FF in the shift mode, cell ``idd_slice``, with
+       arcs on the scan ports and ``scan_en`` only
 
 The committed constraints of the slice source a script that only the
 sign-off command installs, and pick the reference register when they are
 read. The SDCs in ``build/views`` are their stand-alone translation, for the
-final netlist with its SPEF. The timing models are written from the
-functional constraints without port delays and driving cells, in one session
-per corner, because the model would otherwise add the driving cell's delay to
+final netlist with its SPEF. The timing models are written from each mode's
+constraints without port delays and driving cells, in one session per corner
+and mode, because the model would otherwise add the driving cell's delay to
 every arc, and a session with both corners gives the fast model the slow
 clock-to-output.
 
+The shift models are meant for the chip's timing of the scan shift. They
+carry these arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Ports
+     - Clock
+     - Arcs
+   * - ``scan_in[0]`` .. ``scan_in[6]``
+     - ``clk``
+     - setup and hold
+   * - ``scan_in[7]``
+     - ``pclk``
+     - setup and hold
+   * - ``scan_out[0]`` .. ``scan_out[6]``
+     - ``clk``
+     - clock to output
+   * - ``scan_out[7]``
+     - ``pclk``
+     - clock to output
+   * - ``scan_en``
+     - ``clk``, ``pclk``
+     - setup and hold
+
+The sample, decoded and APB ports and the resets keep their pins but have no
+arcs in the shift models. The inputs among them and the resets are held
+during the shift (see Scan), and the outputs carry no scan data, so their
+timing is taken from the functional models. The arcs of ``scan_en`` bound its
+change before the first and after the last shift edge, which the top must
+make with both clocks stopped.
+
+``idd_slice_shift.sdc`` holds ``scan_en`` at 1 by case analysis. With that
+case analysis OpenSTA passes no rising edge through the
+``ICGx1_ASAP7_75t_R`` clock gates, so every register behind a gate is left
+unclocked (*Hand-off views and their checks*, section Shift models). The
+shift models are therefore written with ``scan_en`` free, and a flat timing
+of the row in the shift mode with OpenSTA must leave it free as well, or the
+registers behind the gates go untimed.
+
 ``make views-check`` compares each timing model, arc by arc, with flat
-timing of the final netlist and SPEF at the same corner
-(``tests/views/README.rst``, Models against flat timing), and the abstract with
-the layout and the interface document's pin order:
+timing of the final netlist and SPEF at the same corner and in the same mode
+(*Hand-off views and their checks*, section Models against flat timing), and
+the abstract with the layout and the interface document's pin order. The
+table below covers the functional models:
 
 .. generated: model_check
 
@@ -969,6 +1014,11 @@ Largest difference between model and flat timing, in ps (run release-1.0, commit
      - 0.000
 
 .. end generated: model_check
+
+The shift models were added after release-1.0 and written from the final
+database of run release-1.0. Each of their 56 arcs matched flat timing to
+0.001 ps at SS and FF, and their ``scan_in`` and ``scan_out`` arcs equal those
+of the functional models (*Hand-off views and their checks*, section Results).
 
 The model's arcs count from the slice's clock pin, so they include the
 insertion delay. By port group:
@@ -1003,8 +1053,7 @@ Model arcs by port group in ps: largest setup / largest hold / clock to output, 
 .. end generated: model_arcs
 
 A negative setup arc means that the input may arrive after the edge at the
-clock pin, because the capturing registers are clocked later. The models
-cover the functional mode only.
+clock pin, because the capturing registers are clocked later.
 
 The scan chain order (``scan_chains.txt``) stays beside the final database in
 the flow's results and is not among the views, so it must be taken from there

@@ -23,10 +23,10 @@ finish: route
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF at each sign-off corner, stand-alone
-# constraints for each mode and timing models at SS and FF, in build/views. Each
-# corner and each mode gets an OpenROAD session of its own. The model
-# constraints come first, and the mode constraints last, since they read the
-# corners' SPEFs.
+# constraints for each mode and timing models of each mode at SS and FF, in
+# build/views. Each corner and each mode gets an OpenROAD session of its own.
+# The model constraints come first. The shift models and the mode constraints
+# follow the corners, since they read the corners' SPEFs.
 VIEWS = $(FLOW_ROOT)/build/views
 VIEWS_CHECK = $(FLOW_ROOT)/build/views-check
 VIEWS_THREADS = 8
@@ -37,15 +37,19 @@ views_session = cd $(FLOW_ROOT) && VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_O
 views: finish
 	mkdir -p $(VIEWS)
 	$(call views_session,VIEWS_MODE=model,views_sdc.tcl,model)
+	$(call views_session,VIEWS_MODE=shift_model,views_sdc.tcl,shift_model)
 	$(call views_session,VIEWS_CORNER=slow,views.tcl,slow)
 	$(call views_session,VIEWS_CORNER=typical,views.tcl,typical)
 	$(call views_session,VIEWS_CORNER=fast,views.tcl,fast)
+	$(call views_session,VIEWS_CORNER=slow VIEWS_MODE=shift,views.tcl,shift_slow)
+	$(call views_session,VIEWS_CORNER=fast VIEWS_MODE=shift,views.tcl,shift_fast)
 	$(call views_session,VIEWS_MODE=func,views_sdc.tcl,func)
 	$(call views_session,VIEWS_MODE=shift,views_sdc.tcl,shift)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/idd_slice.gds
 
 # Each check and self-test is a target of its own, so that make -k runs them all.
-VIEWS_CHECKS = views-check-lef views-check-lef-selftest views-check-slow views-check-fast views-check-selftest
+VIEWS_CHECKS = views-check-lef views-check-lef-selftest views-check-slow views-check-fast views-check-selftest \
+  views-check-shift-slow views-check-shift-fast views-check-shift-selftest
 .PHONY: views-check $(VIEWS_CHECKS)
 
 views-check: $(VIEWS_CHECKS)
@@ -61,6 +65,12 @@ views-check-slow views-check-fast: views-check-%:
 
 views-check-selftest:
 	cd $(FLOW_ROOT) && $(PYTHON) tests/views/compare_models.py --views $(VIEWS) --work $(VIEWS_CHECK) --corner slow --selftest
+
+views-check-shift-slow views-check-shift-fast: views-check-shift-%:
+	cd $(FLOW_ROOT) && $(PYTHON) tests/views/compare_models.py --views $(VIEWS) --work $(VIEWS_CHECK) --mode shift --corner $*
+
+views-check-shift-selftest:
+	cd $(FLOW_ROOT) && $(PYTHON) tests/views/compare_models.py --views $(VIEWS) --work $(VIEWS_CHECK) --mode shift --corner slow --selftest
 
 # ROUTED LAYOUT PICTURE
 picture-routed: finish

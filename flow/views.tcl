@@ -1,6 +1,12 @@
-# env: VIEWS_ODB, VIEWS_CORNER (slow, typical or fast), VIEWS_OUT, FLOW_HOME
+# env: VIEWS_ODB, VIEWS_CORNER (slow, typical or fast), VIEWS_OUT, FLOW_HOME, and
+# VIEWS_MODE=shift for the shift model alone, at slow or fast, from the corner's
+# SPEF already in VIEWS_OUT
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_OUT)
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+if {$mode ni {func shift} || ($mode eq "shift" && $corner ni {slow fast})} {
+  error "views: no $mode model at the $corner corner"
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out
 
@@ -15,7 +21,7 @@ read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 
 # LAYOUT VIEWS
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   source [file join [file dirname [info script]] views_lef.tcl]
   write_views_lef $out/idd_slice.lef
 
@@ -44,9 +50,11 @@ if {$corner eq "slow"} {
 
 # PARASITICS
 # The kit has one set of extraction rules, so the three corners' SPEFs agree.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/idd_slice_$corner.spef
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/idd_slice_$corner.spef
+}
 
 # TIMING MODEL
 # Index of the brace that closes the Liberty group opened after start.
@@ -80,14 +88,15 @@ proc liberty_table_value {index values at} {
 }
 
 if {$corner in {slow fast}} {
+  set library [dict get {func idd_slice_ shift idd_slice_shift_} $mode]$corner
   read_spef $out/idd_slice_$corner.spef
-  read_sdc $out/idd_slice_model.sdc
+  read_sdc $out/[dict get {func idd_slice_model.sdc shift idd_slice_shift_model.sdc} $mode]
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name idd_slice_$corner -cell_name idd_slice $out/idd_slice_$corner.lib
+  write_timing_model -library_name $library -cell_name idd_slice $out/$library.lib
 
   # write_timing_model lists VDD and VSS as signal inputs, against the
   # abstract's supply pins, so they are made supply pins at the model's voltage.
-  set lib_in [open $out/idd_slice_$corner.lib]
+  set lib_in [open $out/$library.lib]
   set model [read $lib_in]
   close $lib_in
   if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $model -> voltage]} {
@@ -130,6 +139,7 @@ if {$corner in {slow fast}} {
     }
     set load [expr {[sta::port_ext_pin_cap $port max] * 1e15 + $pin_cap}]
 
+    set reached 0
     foreach transition {rise fall} {
       sta::redirect_string_begin
       report_checks -${transition}_to $port -path_delay max -group_path_count 1 -digits 4
@@ -150,6 +160,7 @@ if {$corner in {slow fast}} {
         set offset($transition) 0.0
         continue
       }
+      set reached 1
       set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
       set arc [string first "related_pin : \"$clock_port\";\n        timing_type : rising_edge;" $group]
       if {$arc < 0} {
@@ -162,6 +173,18 @@ if {$corner in {slow fast}} {
         error "views: no cell_$transition table from $clock_port to $name"
       }
       set offset($transition) [expr {$arrival - [liberty_table_value $index $values $load]}]
+    }
+
+    # write_timing_model keeps the clock-to-output arcs of an output that the
+    # shift constraints make false, so such an output loses its timing groups.
+    if {$mode eq "shift" && !$reached} {
+      while {[set timing [string first "timing() \{" $group]] >= 0} {
+        set line_start [string last \n $group $timing]
+        set group [string replace $group $line_start [liberty_group_end $group $timing]]
+      }
+      set model [string replace $model $start $end $group]
+      puts "views: $name is held in the shift, no arcs"
+      continue
     }
 
     set edited ""
@@ -180,7 +203,7 @@ if {$corner in {slow fast}} {
     set model [string replace $model $start $end $edited]
     puts [format "views: %s offset rise %.3f ps, fall %.3f ps" $name $offset(rise) $offset(fall)]
   }
-  set lib_out [open $out/idd_slice_$corner.lib w]
+  set lib_out [open $out/$library.lib w]
   puts -nonewline $lib_out $model
   close $lib_out
 }

@@ -11,6 +11,8 @@ import tempfile
 from pathlib import Path
 
 TAGS = {"slow": "SS", "fast": "FF"}
+MODES = ("func", "shift")
+SHIFT_PORT = re.compile(r"scan_en|scan_in\[\d+\]|scan_out\[\d+\]")
 TOLERANCE_PS = 0.1
 SELFTEST_SHIFT_PS = 1.0
 STA_TIMEOUT_S = 1800
@@ -259,6 +261,11 @@ puts "FLAT DONE"
 """
 
 
+def stem(mode, corner):
+    """The part of a model's and a table's file name after idd_slice_ or compare_."""
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
 def corner_libraries(platform, corner):
     tag = TAGS[corner]
     names = []
@@ -275,7 +282,7 @@ def tcl_list(items):
     return "{" + " ".join("{" + item + "}" for item in items) + "}"
 
 
-def flat_tasks(model, ports, clock_ports, jobs):
+def flat_tasks(model, ports, clock_ports, held, jobs):
     """A task list for each OpenSTA run: (clock pin, registered inputs, port-to-port inputs, outputs)."""
     work = []
     related = {}
@@ -285,7 +292,7 @@ def flat_tasks(model, ports, clock_ports, jobs):
         else:
             related.setdefault(port, set()).add(related_pin)
     for port, (direction, _) in sorted(ports.items()):
-        if port in clock_ports or direction not in ("input", "output"):
+        if port in clock_ports or port in held or direction not in ("input", "output"):
             continue
         for clock_port in sorted(related.get(port, clock_ports)):
             work.append((1 if direction == "input" else 2, clock_port, port))
@@ -304,13 +311,13 @@ def flat_tasks(model, ports, clock_ports, jobs):
     return tasks
 
 
-def flat_arcs(views, corner, platform, work, model, ports, clock_ports, jobs):
+def flat_arcs(views, mode, corner, platform, work, model, ports, clock_ports, held, jobs):
     """{(port, clock pin, kind, edge, transition): ps} and {output: load fF} from OpenSTA."""
     netlist = views / "idd_slice.v"
     spef = views / f"idd_slice_{corner}.spef"
-    handoff_sdc = views / "idd_slice_func.sdc"
+    handoff_sdc = views / f"idd_slice_{mode}.sdc"
     libraries = corner_libraries(platform, corner)
-    for path in [netlist, spef, handoff_sdc, views / "idd_slice_shift.sdc", *libraries]:
+    for path in [netlist, spef, views / "idd_slice_func.sdc", views / "idd_slice_shift.sdc", *libraries]:
         if not path.is_file():
             raise CheckError(f"missing {path}")
     if shutil.which("sta") is None:
@@ -320,23 +327,32 @@ def flat_arcs(views, corner, platform, work, model, ports, clock_ports, jobs):
     # sets itself, and driving cells, whose delay is no part of a port arc.
     kept = [line for line in handoff_sdc.read_text().splitlines()
             if not re.match(r"\s*(set_input_delay|set_output_delay|set_driving_cell)\b", line)]
-    sdc = work / f"flat_{corner}.sdc"
+
+    # The shift model leaves scan_en free, and so does the flat run. Held at 1,
+    # it leaves OpenSTA no rising edge through the clock gates.
+    if mode == "shift":
+        held_enable = [line for line in kept if re.fullmatch(r"set_case_analysis 1 \[get_ports scan_en\]", line)]
+        if len(held_enable) != 1:
+            raise CheckError(f"{handoff_sdc} holds scan_en by case analysis {len(held_enable)} times, once expected")
+        kept.remove(held_enable[0])
+    name = stem(mode, corner)
+    sdc = work / f"flat_{name}.sdc"
     sdc.write_text("\n".join(kept) + "\n")
 
     # Each run reads at most one hand-off SDC whole, after its queries, since
     # a second one would replace input delays that have a reference pin.
-    readbacks = [handoff_sdc, views / "idd_slice_shift.sdc"]
+    readbacks = [views / "idd_slice_func.sdc", views / "idd_slice_shift.sdc"]
     if jobs < len(readbacks):
         raise CheckError(f"at least {len(readbacks)} OpenSTA runs are needed")
     processes = []
-    for index, tasks in enumerate(flat_tasks(model, ports, clock_ports, jobs)):
+    for index, tasks in enumerate(flat_tasks(model, ports, clock_ports, held, jobs)):
         readback = readbacks[index] if index < len(readbacks) else ""
-        script = work / f"flat_{corner}_{index}.tcl"
+        script = work / f"flat_{name}_{index}.tcl"
         script.write_text(
             f"set libraries {{{' '.join(str(path) for path in libraries)}}}\n"
             f"set netlist {netlist}\nset spef {spef}\nset sdc {sdc}\nset tasks {tasks}\n"
             f"set readback {{{readback}}}\n" + FLAT_TCL)
-        log = work / f"flat_{corner}_{index}.log"
+        log = work / f"flat_{name}_{index}.log"
         processes.append((log, subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(script)],
                                                 stdout=open(log, "w"), stderr=subprocess.STDOUT)))
     arcs = {}
@@ -408,19 +424,34 @@ def compare(model, flat, tolerance, table_path):
     return summary, failures
 
 
-def run(model_path, views, corner, platform, work, tolerance, jobs):
+def run(model_path, views, mode, corner, platform, work, tolerance, jobs):
     """The failures, after printing the summary."""
-    print(f"model {model_path}, corner {corner}, tolerance {tolerance} ps")
+    print(f"model {model_path}, mode {mode}, corner {corner}, tolerance {tolerance} ps")
     tables, ports, clock_ports = model_arcs(model_path, "idd_slice")
     if not tables or not clock_ports:
         raise CheckError(f"{model_path}: no arcs or no clock pin")
-    flat, loads = flat_arcs(views, corner, platform, work, tables, ports, clock_ports, jobs)
+
+    # In the shift the functional ports and the resets hold still, so the
+    # shift model must give them no arcs, and flat timing is not asked.
+    held = set()
+    held_failures = []
+    if mode == "shift":
+        held = {port for port in ports if port not in clock_ports and not SHIFT_PORT.fullmatch(port)}
+        for port in sorted(held):
+            count = sum(1 for key in tables if key[0] == port)
+            if count:
+                held_failures.append(f"{port}: held during the shift, but {count} arcs in the model")
+        tables = {key: table for key, table in tables.items() if key[0] not in held}
+        print(f"{len(held)} ports held during the shift")
+
+    flat, loads = flat_arcs(views, mode, corner, platform, work, tables, ports, clock_ports, held, jobs)
     # A timing tool adds an output pin's capacitance to the load outside, and
     # the model holds the wire inside the slice there.
     model = {key: None if table is None else table_value(table, loads.get(key[0], 0.0) + ports[key[0]][1])
              for key, table in tables.items()}
-    table = work / f"compare_{corner}.txt"
+    table = work / f"compare_{stem(mode, corner)}.txt"
     summary, failures = compare(model, flat, tolerance, table)
+    failures = held_failures + failures
     print(f"{'arc':<16} {'arcs':>5} {'worst diff ps':>14}  port")
     for kind, (count, worst, port) in sorted(summary.items()):
         print(f"{kind:<16} {count:>5} {worst:14.3f}  {port}")
@@ -429,12 +460,12 @@ def run(model_path, views, corner, platform, work, tolerance, jobs):
         print(f"  {failure}")
     if len(failures) > 20:
         print(f"  ... {len(failures) - 20} more")
-    print(f"{len(set(model) | set(flat)) - len(failures)} passed, {len(failures)} failed")
+    print(f"{len(set(model) | set(flat)) + len(held) - len(failures)} passed, {len(failures)} failed")
     return failures
 
 
-def selftest(model_path, views, corner, platform, work, tolerance, jobs):
-    """The altered arc must be the one failure."""
+def selftest(model_path, views, mode, corner, platform, work, tolerance, jobs):
+    """The altered arc must be the one failure, and in the shift the functional model must fail."""
     text = model_path.read_text()
     match = re.search(r'related_pin : "(\w+)";\s*timing_type : setup_rising;\s*'
                       r'rise_constraint\(scalar\) \{\s*values\("([-\d.]+)', text)
@@ -445,20 +476,38 @@ def selftest(model_path, views, corner, platform, work, tolerance, jobs):
     path = work / model_path.name
     path.write_text(text[: match.start(2)] + altered + text[match.end(2) :])
     print(f"setup arc of {port} altered from {match.group(2)} to {altered} ps")
-    failures = run(path, views, corner, platform, work, tolerance, jobs)
+    failures = run(path, views, mode, corner, platform, work, tolerance, jobs)
     expected = f"{port} setup from {match.group(1)} rising, data rise: model {float(altered):.3f} ps"
-    if len(failures) == 1 and failures[0].startswith(expected):
+    if len(failures) != 1 or not failures[0].startswith(expected):
+        print(f"SELFTEST FAIL expected one failure, {expected.strip()}, found {len(failures)}")
+        return False
+    if mode == "func":
         print("SELFTEST PASS the altered arc fails and every other arc passes")
         return True
-    print(f"SELFTEST FAIL expected one failure, {expected.strip()}, found {len(failures)}")
-    return False
+
+    # A functional model handed off as the shift model
+    functional = views / f"idd_slice_{corner}.lib"
+    if not functional.is_file():
+        raise CheckError(f"missing {functional}")
+    print(f"functional model {functional} in place of the shift model")
+    (work / "functional").mkdir(exist_ok=True)
+    failures = run(functional, views, mode, corner, platform, work / "functional", tolerance, jobs)
+    held_arcs = [failure for failure in failures if "held during the shift" in failure]
+    if not held_arcs:
+        print(f"SELFTEST FAIL the functional model gives no arc on a held port ({len(failures)} failures)")
+        return False
+    print("SELFTEST PASS the altered arc fails alone, and the functional model fails "
+          f"with arcs on {len(held_arcs)} held ports")
+    return True
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true",
-                        help=f"raise one setup arc of the model by {SELFTEST_SHIFT_PS} ps, which alone must fail")
+                        help=f"raise one setup arc of the model by {SELFTEST_SHIFT_PS} ps, which alone must fail, "
+                             "and in the shift mode check the functional model as well, which must fail")
     parser.add_argument("--corner", choices=sorted(TAGS), required=True)
+    parser.add_argument("--mode", choices=MODES, default="func")
     parser.add_argument("--views", type=Path, default=Path("build/views"))
     parser.add_argument("--work", type=Path, default=Path("build/views-check"))
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
@@ -469,13 +518,14 @@ def main():
     label = "SELFTEST" if args.selftest else "CHECK"
     work = args.work / ("selftest" if args.selftest else "check")
     work.mkdir(parents=True, exist_ok=True)
-    model_path = args.views / f"idd_slice_{args.corner}.lib"
+    model_path = args.views / f"idd_slice_{stem(args.mode, args.corner)}.lib"
     try:
         if not model_path.is_file():
             raise CheckError(f"missing {model_path}")
         if args.selftest:
-            return 0 if selftest(model_path, args.views, args.corner, platform, work, tolerance, args.jobs) else 1
-        ok = not run(model_path, args.views, args.corner, platform, work, tolerance, args.jobs)
+            passed = selftest(model_path, args.views, args.mode, args.corner, platform, work, tolerance, args.jobs)
+            return 0 if passed else 1
+        ok = not run(model_path, args.views, args.mode, args.corner, platform, work, tolerance, args.jobs)
     except CheckError as error:
         print(f"{label} FAIL {error}")
         return 1
