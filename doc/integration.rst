@@ -58,9 +58,11 @@ Sign-off figures of run release-1.0, commit 0f9266a:
 
 Sign-off checks hold with a hold uncertainty of 8 ps on both clocks, so a
 path at the worst hold slack above still has 8 ps more before it would miss
-with no uncertainty at all. Flat timing of a row of blocks has read hold a
-few picoseconds worse than each block alone, so the chip team must time the
-row flat (both netlists and their SPEFs) before tape-out. The block's hold
+with no uncertainty at all. Flat timing across a row of blocks can read hold
+worse than each block alone, which is why the flow keeps a hold margin of 10 ps
+inside the slice, and the chip team must time the row flat (both netlists and
+their SPEFs) before tape-out. No flat timing of the row has been run here. The
+block's hold
 figures and the endpoints that its ECO could not lift to the flow's 10 ps
 margin are listed in the run's record in ``runs/``.
 
@@ -705,8 +707,10 @@ together or one at a time.
 Scan
 ----
 
-Every flop is a scan flop, and eight chains are stitched by location after
-placement. No chain mixes domains, and the clock gates' SE pins are on
+Every flop is a scan flop. Eight chains are stitched by location after
+placement, and once the clock tree is built the flops of each chain are
+ordered again along the tree, so that consecutive flops share a clock leaf
+where they can. No chain mixes domains, and the clock gates' SE pins are on
 ``scan_en``, so every gate is open while the chains shift.
 
 .. generated: scan

@@ -1,8 +1,9 @@
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
-  backend.mk scan_stitch.tcl scan_enable_tree.tcl cts_setup.tcl cts_repair.tcl port_skew.tcl corner_report.tcl)
+  backend.mk scan_stitch.tcl scan_enable_tree.tcl cts_setup.tcl cts_repair.tcl port_skew.tcl \
+  scan_restitch.tcl link_margin.tcl corner_report.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha1 $(FLOW_ROOT)/flow/route_report.tcl
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
-  final_setup.tcl eco_swap.tcl eco_search.tcl final_timing.tcl)
+  final_setup.tcl eco_swap.tcl eco_search.tcl link_margin_clear.tcl final_timing.tcl)
 
 .PHONY: cts route finish views picture-routed
 

@@ -100,6 +100,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] port_skew.tcl]
 
+# SCAN CHAINS ALONG THE TREE
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_restitch.tcl]
+source [file join [file dirname [info script]] link_margin.tcl]
+estimate_parasitics -placement
+
 # REPAIR AT BOTH CORNERS
 repair_timing_helper
 set_placement_padding -global \

@@ -7,6 +7,7 @@ set hold_margin $::env(IDD_ECO_HOLD_MARGIN)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] link_margin_clear.tcl]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

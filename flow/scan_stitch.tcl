@@ -192,10 +192,41 @@ proc pin_y {bterm} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set chain_file_name $::env(RESULTS_DIR)/scan_chains.txt
-set chain_file [open $chain_file_name w]
-puts $chain_file "# chain position flop clock"
-puts $chain_file "# Flop k of a chain of N (from 0 at scan_in) stores the scan_in bit inverted k times, and its own value leaves at scan_out inverted N - k times."
+# Each SI joins the QN net of the flop before it, and the net of the last QN
+# is returned. scan_restitch.tcl uses this too.
+proc link_chain {block index chain previous} {
+  set position 0
+  foreach flop $chain {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_chain_${index}_stage_$position]
+      [$flop findITerm QN] connect $previous
+    }
+    incr position
+  }
+  return $previous
+}
+
+# The chain file gives every flop's chain and position, and the inversion rule.
+proc write_chain_file {path chains} {
+  set chain_file [open $path w]
+  puts $chain_file "# chain position flop clock"
+  puts $chain_file "# Flop k of a chain of N (from 0 at scan_in) stores the scan_in bit inverted k times, and its own value leaves at scan_out inverted N - k times."
+  set index 0
+  foreach chain $chains {
+    set clock [expr {$index < [llength $chains] - 1 ? "clk" : "pclk"}]
+    set position 0
+    foreach flop $chain {
+      puts $chain_file "$index $position [string map {\\ {}} [$flop getName]] $clock"
+      incr position
+    }
+    incr index
+  }
+  close $chain_file
+}
 
 set index 0
 foreach chain $chains {
@@ -210,19 +241,7 @@ foreach chain $chains {
   set previous [odb::dbNet_create $block scan_chain_${index}_in]
   [$input_buffer findITerm Y] connect $previous
 
-  set position 0
-  foreach flop $chain {
-    set scan_input [$flop findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set previous [[$flop findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block scan_chain_${index}_stage_$position]
-      [$flop findITerm QN] connect $previous
-    }
-    puts $chain_file "$index $position [string map {\\ {}} [$flop getName]] $clock"
-    incr position
-  }
+  set previous [link_chain $block $index $chain $previous]
 
   # The RTL ties scan_out low until the chains exist.
   set output_port [$block findBTerm scan_out\[$index\]]
@@ -249,10 +268,11 @@ foreach chain $chains {
   [$output_buffer findITerm A] connect $previous
   [$output_buffer findITerm Y] connect $output_net
 
-  utl::info FLW 955 "chain $index: $position flops in $clock"
+  utl::info FLW 955 "chain $index: [llength $chain] flops in $clock"
   incr index
 }
-close $chain_file
+set chain_file_name $::env(RESULTS_DIR)/scan_chains.txt
+write_chain_file $chain_file_name $chains
 
 set stitched 0
 foreach chain $chains {
