@@ -10,11 +10,15 @@ register file and full scan.
 
 ![Routed layout of idd_slice](runs/routed.png)
 
-The picture is the final layout of release 1.0 (die 213.03 x 133.11 µm),
-with the SRAM band along the north edge, the APB and scan pins on the west
-edge and both wide buses on the south edge. `runs/placed.png` shows the same
-placement by unit: BMU green, SOVA blue, SISO orange, scheduler and output
-FIFO purple, register file cyan, SRAMs dark grey and the port registers black.
+The picture is the routed layout of release 1.0 (die 213.03 x 133.11 µm),
+drawn from its final DEF by `make picture-routed`. The six SRAMs (dark grey)
+stand in a band along the north edge, and the cells below and between them
+are coloured by unit: BMU green, SOVA blue, SISO orange, scheduler and output
+FIFO purple, register file cyan, input buffer red and other logic grey, with
+fill, decap and tap cells in light grey. The APB and scan pins on the west
+edge and the pins of both wide buses on the south edge are drawn as ticks
+outside the die. `runs/placed.png` shows the placement by unit with the port
+registers in black.
 
 ## Release 1.0
 
