@@ -28,3 +28,4 @@ release-2,final (make signoff of c5618fb; SIGNOFF FAIL on 6 checks),31.3,0.0,-1.
 release-3,final (make signoff of 7308153; sign-off by make signoff of bbb3c80: SIGNOFF PASS),27.8,0.0,0.3,0,0,12330
 release-1.0,final (make signoff of 0f9266a with an empty build folder; signoff run --release on its build: SIGNOFF PASS),27.8,0.0,0.3,0,0,12330
 repro-1.0,final (make signoff SIGNOFF_FLAGS=--release of 0202b6e with an empty build folder: SIGNOFF PASS),27.8,0.0,0.3,0,0,12330
+hold-1,final (make route and make signoff in the working checkout from release-1.0's placement; SIGNOFF FAIL on record alone: wire length 2.1% over release 1.0's record),25.0,0.0,8.5,0,0,12321

@@ -20,6 +20,46 @@ edge and the pins of both wide buses on the south edge are drawn as ticks
 outside the die. `runs/placed.png` shows the placement by unit with the port
 registers in black.
 
+## Release 1.1 (in progress)
+
+Release 1.1 keeps the RTL of commit 67d86c2 and the outline, pins and pin
+order of release 1.0. It changes the flow, the views and the documents:
+
+- The scan chains are stitched again once the clock tree exists, so that
+  consecutive flops share a clock leaf where they can, and every flop fed
+  straight from a flop on another leaf gets 8 ps more hold uncertainty while
+  the flow repairs (`flow/README.rst`, Scan chains and Clock tree).
+- `make views` writes timing models of the shift mode at SS and FF as well,
+  and `make views-check` compares them with flat shift-mode timing.
+- `make -n signoff` is a dry run, the routed picture draws the floorplan, and
+  `flow/README.rst` says what the flow's own IR figure assumes.
+
+Run hold-1 (`runs/hold-1.rst`) took the new flow from release-1.0's
+placement through `make signoff` in the working checkout. It is a trial, not
+the release run, which has not been made yet. Against release-1.0, on
+sign-off's own extraction:
+
+| Figure | release-1.0 | hold-1 |
+|---|---|---|
+| Hold WNS, SS / FF (both modes) | +0.3 / +1.7 ps | +18.0 / +8.5 ps |
+| Endpoints below +10 ps of hold, SS / FF | 3 / 212 | 0 / 5 |
+| Setup WNS, SS (func) | +27.8 ps | +25.0 ps |
+| Hold buffers (tree and global route), cells swapped by the ECO | 3,803, 190 | 3,586, 90 |
+| Scan wirelength (cell to cell) | 16,579 µm | 25,009 µm |
+| Port skew, clk, SS (at most 62.5 ps) | 47.4 ps | 48.3 ps |
+| Worst clock pin slew, TT (at most 60 ps) | 25.8 ps | 28.6 ps |
+| DRC, routing violations | 0, 0 | 0, 0 |
+| Cells, cell area | 90,743, 12,330 µm² | 90,558, 12,321 µm² |
+| Detailed route | 1 h 32 min | 1 h 53 min, on a shared machine |
+
+The target of +10 ps of hold at every endpoint is met at SS and missed at FF
+by five endpoints, the worst at +8.5 ps: four register links through one
+inverter (two in the SISO's delay line, two in the BMU), which the extra
+margin does not cover, and one direct scan link. A buffer ECO on the routed
+database, the third attempt, did not converge (`runs/hold-1.rst`).
+`runs/signoff.csv`, the figures that sign-off compares a run with, was
+written again from hold-1's layout by a sign-off run of its own.
+
 ## Release 1.0
 
 Release 1.0 is commit 0f9266a. Its run, release-1.0 (`runs/release-1.0.rst`),
@@ -49,11 +89,16 @@ and ended with exit status 0. Its layout, views and sign-off figures equal relea
 
 The figures below come from release-1.0 and no other; repro-1.0 gave the
 same. The layout is byte-identical to that of the earlier run release-3.
-Commits after 0f9266a change no input of the layout. They correct the
-Makefile's advice on the flags, date a kept stage's results at one instant,
-move the views' library list into a file of its own (the fast model written
-with it on release-3's database equals the earlier one apart from its date),
-and add the integration notes' generated tables and the records.
+Commit 0202b6e changes no input of release 1.0's layout; it corrects the
+Makefile's advice on the flags and dates a kept stage's results at one
+instant. Release 1.0 is rebuilt from that commit in one command, as run
+repro-1.0 did (about 3 h 45 min on 8 threads):
+
+    git checkout 0202b6e
+    make signoff SIGNOFF_FLAGS=--release
+
+Later commits change the flow (release 1.1 above), so they no longer build
+release 1.0's layout.
 
 ## Targets
 
@@ -96,18 +141,17 @@ Closed:
   the outline is fixed.
 
 Open:
-- Hold margin for the row of eight. 206 endpoints stay below the flow's 10 ps
-  hold margin after the ECO, the worst at +0.3 ps (SS) on a scan link between
-  two gated subtrees; sign-off's hold uncertainty of 8 ps comes on top. 184
-  are flop-to-flop paths that a cell swap cannot reach. The flow keeps the
-  margin inside the block for the row, because flat timing across the row can
-  read hold worse than the block alone. A buffer ECO on the routed database
-  was tried and its detailed route
-  did not converge, because the router took every net again. All but one
-  of the 184 flop-to-flop endpoints join flops on different clock leaves (129
-  of them are scan links), so their hold rests on the skew between the
-  leaves; the scan stitch orders flops before the tree and does not see them
-  (`runs/release-1.0.rst`, Hold margin).
+- Hold margin for the row of eight. The flow keeps a hold margin of 10 ps
+  inside the block for the row, because flat timing across the row can read
+  hold worse than the block alone. Release 1.0 leaves 206 endpoints below it,
+  the worst at +0.3 ps (SS); 184 of them are links from one flop straight
+  into the next on another clock leaf (`runs/release-1.0.rst`, Hold margin).
+  The flow of release 1.1 stitches the chains along the tree and holds such
+  links further from the margin. In trial hold-1 five endpoints stay below
+  +10 ps at FF, the worst at +8.5 ps, and none at SS; four are register
+  links through one inverter and one a direct scan link
+  (`runs/hold-1.rst`). A buffer ECO on the routed database did not converge
+  in either of two forms (eco-1, hold-1), so it is not in the flow.
 - Port skew is 47.4 ps of 62.5. It is set by the input buffer's SRAM write
   registers, which sit beside the SRAM pins on a late leaf of the register
   tree; every clk port register is clocked after the mean
@@ -117,9 +161,12 @@ Open:
   is a metal trace to the cells' pins. SRAM timing and power rest on
   typical-only fakeram views and are estimates.
 - The scan shift check shifts only: no capture cycle and one phase between the
-  two clocks. The timing models cover the functional mode.
+  two clocks. Release 1.0's views have timing models of the functional mode
+  only; the shift-mode models come with release 1.1.
 - The scan shift check names every master of the netlist in its model or stub
-  lists, so a new master stops it until it is listed (seen once, in release-3).
+  lists, so a new master stops it until it is listed. This was seen in
+  release-3 and in hold-1, where the swap ECO brought in three RVT logic
+  masters, now listed.
 - The `final_reliability` run (codeword cw11) is an extra bench of the
   sign-off configuration: it counts for sign-off's `coverage` and `mutants`
   but not at a release, and sign-off's `bench` and `gatesim` do not run it.
@@ -155,7 +202,7 @@ check in the other. Other targets:
 | `make early`, `make check-floorplan` | early sign-off and floorplan targets on the placed database |
 | `make picture` | `runs/placed.png`, the placed cells coloured by unit |
 | `make cts`, `make route`, `make finish` | scan chains and clock tree, routing, hold ECO, fill and GDS (outside CI) |
-| `make views` | GDS, LEF, netlist, SPEF at each corner, stand-alone SDCs by mode and SS and FF timing models in `build/views` |
+| `make views` | GDS, LEF, netlist, SPEF at each corner, stand-alone SDCs by mode and SS and FF timing models of each mode in `build/views` |
 | `make views-check` | the models against flat timing and the LEF against the layout, each with its self-test |
 | `make picture-routed` | `runs/routed.png` from the final layout |
 | `make notes NOTES_RUN=NAME` | the generated tables of `doc/integration.rst` from a build folder's sign-off report, views and views' check (`doc/figures`) |
