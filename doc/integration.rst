@@ -18,12 +18,12 @@ check, the scan chain file and an OpenSTA reading of the views at SS and FF
 (``doc/figures/port_figures.tcl``). The prose around them gives no figure of
 its own unless it names the run.
 
-The layout to hand off is that of release 1.0 (see the README for its commit,
+The layout to hand off is that of release 1.1 (see the README for its commit,
 its run and its verdict).
 
 .. generated: summary
 
-Sign-off figures of run release-1.0, commit 0f9266a:
+Sign-off figures of run release-1.1, commit da7d072:
 
 .. list-table::
    :header-rows: 1
@@ -32,29 +32,34 @@ Sign-off figures of run release-1.0, commit 0f9266a:
    * - Figure
      - Value
    * - Sign-off verdict
-     - SIGNOFF PASS with the release bars: 29 checks passed, 5 not applicable, 0 other
+     - SIGNOFF PASS with the release bars: 28 checks passed, 6 not applicable, 0 other
    * - Die
      - 213.03 x 133.11 µm (28,356 µm²)
    * - Setup WNS, SS (func, shift)
-     - +27.8, +280.5 ps
+     - +25.0, +279.3 ps
    * - Hold WNS, SS and FF (both modes)
-     - +0.3, +1.7 ps
+     - +18.0, +8.5 ps
    * - clk insertion delay, SS and FF
-     - 314.6, 199.7 ps
+     - 315.0, 200.0 ps
    * - pclk insertion delay, SS and FF
-     - 170.5, 103.3 ps
+     - 170.7, 103.4 ps
    * - Port skew, clk, SS
-     - 47.4 ps (at most 62.5)
+     - 48.3 ps (at most 62.5)
    * - Worst clock pin slew, TT
-     - 25.8 ps (at most 60)
+     - 28.6 ps (at most 60)
    * - Power on the workload at TT, of it SRAMs
-     - 31.34 mW, 10.94 mW
+     - 31.38 mW, 10.94 mW
    * - Static IR drop, VDD and VSS
-     - 0.67%, 0.81%
+     - 0.66%, 0.82%
    * - Cells placed and routed, cell area
-     - 90,743, 12,330 µm²
+     - 90,558, 12,321 µm²
 
 .. end generated: summary
+
+The release run had no copy of the locked limits beside its checkout, so
+sign-off's ``lock`` check was not applicable there. A second sign-off run with
+the release bars on the same layout, with the limits compared, gave SIGNOFF
+PASS with 29 checks passed (``runs/release-1.1.rst``).
 
 Sign-off checks hold with a hold uncertainty of 8 ps on both clocks, so a
 path at the worst hold slack above still has 8 ps more before it would miss
@@ -147,7 +152,7 @@ tracks of the slice (0.048 µm pitch, the pin pitch being 42 tracks).
 
 .. generated: south_pins
 
-83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-1.0, commit 0f9266a, abstract):
+83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-1.1, commit da7d072, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +237,7 @@ section Pin order. The north and east edges carry no pin.
 
 .. generated: west_pins
 
-The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-1.0, commit 0f9266a, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
+The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-1.1, commit da7d072, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
 
 .. end generated: west_pins
 
@@ -267,7 +272,7 @@ them, and M7, M6, M5, M2 and M1 complete the grid down to the rails.
 
 .. generated: straps
 
-M9 supply pins (run release-1.0, commit 0f9266a, abstract):
+M9 supply pins (run release-1.1, commit da7d072, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +312,7 @@ left to the top is 3% less the slice's own drop.
 
 .. generated: drop
 
-Static drop at 0.7 V (run release-1.0, commit 0f9266a, sign-off ``ir``):
+Static drop at 0.7 V (run release-1.1, commit da7d072, sign-off ``ir``):
 
 .. list-table::
    :header-rows: 1
@@ -317,11 +322,11 @@ Static drop at 0.7 V (run release-1.0, commit 0f9266a, sign-off ``ir``):
      - Slice's own drop
      - Left to the top
    * - VDD
-     - 0.67% (4.66 mV)
-     - 2.33% (16.3 mV)
+     - 0.66% (4.64 mV)
+     - 2.34% (16.4 mV)
    * - VSS
-     - 0.81% (5.68 mV)
-     - 2.19% (15.3 mV)
+     - 0.82% (5.75 mV)
+     - 2.18% (15.2 mV)
 
 .. end generated: drop
 
@@ -341,7 +346,7 @@ sink whose insertion delay is that mean arrival.
 
 .. generated: clocks
 
-Clock arrivals (run release-1.0, commit 0f9266a; own OpenSTA reading, sign-off's mean in parentheses):
+Clock arrivals (run release-1.1, commit da7d072; own OpenSTA reading, sign-off's mean in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -354,24 +359,24 @@ Clock arrivals (run release-1.0, commit 0f9266a; own OpenSTA reading, sign-off's
      - Port registers from the mean (spread; count)
    * - clk
      - SS
-     - 314.6 ps (314.6)
-     - 293.1 to 370.5 ps (9153)
-     - +4.6 to +47.3 ps (42.7; 258)
+     - 315.1 ps (315.0)
+     - 293.5 to 370.6 ps (9153)
+     - +3.3 to +48.2 ps (44.9; 258)
    * - clk
      - FF
-     - 199.7 ps (199.7)
-     - 182.3 to 244.2 ps (9153)
-     - +5.9 to +44.4 ps (38.5; 258)
+     - 200.0 ps (200.0)
+     - 182.8 to 245.9 ps (9153)
+     - +5.2 to +45.9 ps (40.7; 258)
    * - pclk
      - SS
-     - 170.5 ps (170.5)
-     - 163.2 to 176.1 ps (203)
-     - -7.3 to +5.6 ps (12.9; 194)
+     - 170.7 ps (170.7)
+     - 163.2 to 175.9 ps (203)
+     - -7.5 to +5.2 ps (12.7; 194)
    * - pclk
      - FF
-     - 103.3 ps (103.3)
-     - 98.5 to 107.6 ps (203)
-     - -4.9 to +4.3 ps (9.1; 194)
+     - 103.4 ps (103.4)
+     - 98.3 to 107.0 ps (203)
+     - -5.1 to +3.6 ps (8.7; 194)
 
 .. end generated: clocks
 
@@ -386,7 +391,7 @@ mean (62.5 ps):
 
 .. generated: port_skew
 
-Sign-off's port skew, func mode (run release-1.0, commit 0f9266a):
+Sign-off's port skew, func mode (run release-1.1, commit da7d072):
 
 .. list-table::
    :header-rows: 1
@@ -400,37 +405,37 @@ Sign-off's port skew, func mode (run release-1.0, commit 0f9266a):
      - Port registers
    * - clk
      - SS
-     - 47.4 ps
+     - 48.3 ps
      - 62.5 ps
-     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_/CLK``
+     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_/CLK``
      - 258
    * - clk
      - TT
-     - 45.2 ps
+     - 46.4 ps
      - 62.5 ps
-     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_/CLK``
+     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_/CLK``
      - 258
    * - clk
      - FF
-     - 44.4 ps
+     - 45.9 ps
      - 62.5 ps
-     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_/CLK``
+     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_/CLK``
      - 258
    * - pclk
      - SS
-     - 7.3 ps
+     - 7.5 ps
      - 500.0 ps
-     - ``u_apb_regs/irq_framing$_SDFFE_PP0P_/CLK``
+     - ``u_apb_regs/irq_enable[2]$_SDFFE_PP0P_/CLK``
      - 194
    * - pclk
      - TT
-     - 4.8 ps
+     - 5.0 ps
      - 500.0 ps
-     - ``u_apb_regs/g_pattern[0].pattern[9]$_DFF_P_/CLK``
+     - ``u_apb_regs/taps[7]$_SDFF_PP0_/CLK``
      - 194
    * - pclk
      - FF
-     - 4.9 ps
+     - 5.1 ps
      - 500.0 ps
      - ``u_apb_regs/taps[7]$_SDFF_PP0_/CLK``
      - 194
@@ -439,7 +444,7 @@ Sign-off's port skew, func mode (run release-1.0, commit 0f9266a):
 
 .. generated: port_registers
 
-The five earliest and five latest port registers of clk at SS, from the mean (run release-1.0, commit 0f9266a, own OpenSTA reading; a clock gate's enable is not a port register):
+The five earliest and five latest port registers of clk at SS, from the mean (run release-1.1, commit da7d072, own OpenSTA reading; a clock gate's enable is not a port register):
 
 .. list-table::
    :header-rows: 1
@@ -448,40 +453,40 @@ The five earliest and five latest port registers of clk at SS, from the mean (ru
    * - Arrival
      - Register
      - Port groups
-   * - +4.6 ps
+   * - +3.3 ps
      - ``u_scheduler/u_siso/parity_errors[2]$_SDFFE_PP0P_``
      - decoded out
-   * - +4.9 ps
+   * - +3.6 ps
      - ``u_scheduler/u_siso/parity_errors[1]$_SDFFE_PP0P_``
      - decoded out
-   * - +4.9 ps
+   * - +3.6 ps
      - ``u_scheduler/u_siso/parity_errors[0]$_SDFFE_PP0P_``
      - decoded out
-   * - +18.0 ps
+   * - +18.6 ps
      - ``u_bmu/error1[33]$_DFFE_PP_``
      - scan in clk
-   * - +19.7 ps
+   * - +18.6 ps
      - ``u_scheduler/u_output_fifo.entry[2][16]$_DFFE_PP_``
      - decoded out
-   * - +47.1 ps
-     - ``u_input_buffer.ram_addr[4]$_DFFE_PP_``
+   * - +48.1 ps
+     - ``u_input_buffer.ram_addr[1]$_DFFE_PP_``
      - sample in
-   * - +47.2 ps
-     - ``u_input_buffer.ram_wdata[63]$_DFFE_PP_``
+   * - +48.1 ps
+     - ``u_input_buffer.ram_wdata[62]$_DFFE_PP_``
      - sample in
-   * - +47.2 ps
-     - ``u_input_buffer.ram_addr[2]$_DFFE_PP_``
+   * - +48.2 ps
+     - ``u_input_buffer.ram_wdata[61]$_DFFE_PP_``
      - sample in
-   * - +47.3 ps
-     - ``u_input_buffer.ram_ce[3]$_SDFF_PN0_``
+   * - +48.2 ps
+     - ``u_input_buffer.ram_wdata[54]$_DFFE_PP_``
      - sample in
-   * - +47.3 ps
-     - ``u_input_buffer.ram_ce[2]$_SDFF_PN0_``
+   * - +48.2 ps
+     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_``
      - sample in
 
 .. end generated: port_registers
 
-In release-1.0 the port registers of ``clk`` all arrive after the mean. The
+In release-1.1 the port registers of ``clk`` all arrive after the mean. The
 latest are the input buffer's SRAM write registers (``ram_ce``, ``ram_addr``,
 ``ram_wdata``), which the sample inputs reach. They sit beside the SRAM pins
 at the north edge, on a leaf buffer of the register tree that is driven from
@@ -613,7 +618,7 @@ document, section Resets).
 
 .. generated: port_slack
 
-Worst port slacks in the functional mode with the budgets above (run release-1.0, commit 0f9266a, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
+Worst port slacks in the functional mode with the budgets above (run release-1.1, commit da7d072, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
 
 .. list-table::
    :header-rows: 1
@@ -625,32 +630,32 @@ Worst port slacks in the functional mode with the budgets above (run release-1.0
      - Hold FF, inputs
      - Hold FF, outputs
    * - Sample port
-     - 227.9 ps
-     - 437.3 ps
-     - 1.9 ps
-     - 144.9 ps
+     - 185.0 ps
+     - 436.7 ps
+     - 10.1 ps
+     - 146.4 ps
    * - Decoded port
-     - 267.0 ps
-     - 226.7 ps
-     - 15.4 ps
-     - 80.4 ps
+     - 259.0 ps
+     - 226.9 ps
+     - 13.0 ps
+     - 80.5 ps
    * - APB
-     - 280.5 ps
-     - 280.5 ps
-     - 11.5 ps
-     - 56.8 ps
+     - 279.3 ps
+     - 279.3 ps
+     - 12.6 ps
+     - 57.0 ps
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - 473.6 ps
-     - 428.8 ps
-     - 11.3 ps
-     - 63.7 ps
+     - 475.9 ps
+     - 427.9 ps
+     - 10.2 ps
+     - 62.6 ps
    * - ``scan_in[7]``, ``scan_out[7]``
-     - 9155.7 ps
-     - 9143.2 ps
-     - 15.3 ps
-     - 61.3 ps
+     - 9154.5 ps
+     - 9145.6 ps
+     - 15.7 ps
+     - 60.0 ps
    * - ``rst_n``, ``presetn`` to their first stage
-     - 836.9 ps, 973.9 ps
+     - 836.1 ps, 975.0 ps
      -
      -
      -
@@ -715,7 +720,7 @@ where they can. No chain mixes domains, and the clock gates' SE pins are on
 
 .. generated: scan
 
-Scan chains (run release-1.0, commit 0f9266a, ``scan_chains.txt``, 9,350 flops; the longest takes 1,307 shift cycles, 13.07 µs at 100 MHz):
+Scan chains (run release-1.1, commit da7d072, ``scan_chains.txt``, 9,350 flops; the longest takes 1,307 shift cycles, 13.07 µs at 100 MHz):
 
 .. list-table::
    :header-rows: 1
@@ -799,7 +804,7 @@ little below that rate (specification, section Throughput).
 
 .. generated: power
 
-Power at TT on the workload (run release-1.0, commit 0f9266a, sign-off ``power``; the workload took 54.5 µs and 1,709 nJ):
+Power at TT on the workload (run release-1.1, commit da7d072, sign-off ``power``; the workload took 54.5 µs and 1,712 nJ):
 
 .. list-table::
    :header-rows: 1
@@ -809,14 +814,14 @@ Power at TT on the workload (run release-1.0, commit 0f9266a, sign-off ``power``
      - One slice
      - Eight slices
    * - Total
-     - 31.34 mW
-     - 250.7 mW
+     - 31.38 mW
+     - 251.1 mW
    * - Internal
      - 14.34 mW
      - 114.7 mW
    * - Switching
-     - 7.12 mW
-     - 56.9 mW
+     - 7.16 mW
+     - 57.3 mW
    * - Leakage
      - 0.89 mW
      - 7.1 mW
@@ -827,16 +832,16 @@ Power at TT on the workload (run release-1.0, commit 0f9266a, sign-off ``power``
      - 5.27 mW
      - 42.2 mW
    * - Sequential
-     - 6.44 mW
-     - 51.5 mW
+     - 6.46 mW
+     - 51.7 mW
    * - Combinational
-     - 8.69 mW
-     - 69.5 mW
+     - 8.71 mW
+     - 69.6 mW
    * - SRAM macros, estimate
      - 10.94 mW
      - 87.5 mW
 
-Of the 90,743 standard cells in the final netlist, 0 are SLVT (0.0%), 90,535 LVT and 208 RVT (run release-1.0, commit 0f9266a, ``idd_slice.v``).
+Of the 90,558 standard cells in the final netlist, 0 are SLVT (0.0%), 90,450 LVT and 108 RVT (run release-1.1, commit da7d072, ``idd_slice.v``).
 
 .. end generated: power
 
@@ -862,7 +867,7 @@ on the synthesized and final netlists:
 
 .. generated: latency
 
-Latency of each codeword in cycles, workload run (run release-1.0, commit 0f9266a, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
+Latency of each codeword in cycles, workload run (run release-1.1, commit da7d072, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
 
 .. list-table::
    :header-rows: 1
@@ -990,7 +995,7 @@ table below covers the functional models:
 
 .. generated: model_check
 
-Largest difference between model and flat timing, in ps (run release-1.0, commit 0f9266a, ``make views-check``):
+Largest difference between model and flat timing, in ps (run release-1.1, commit da7d072, ``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -1019,17 +1024,17 @@ Largest difference between model and flat timing, in ps (run release-1.0, commit
 
 .. end generated: model_check
 
-The shift models were added after release-1.0 and written from the final
-database of run release-1.0. Each of their 56 arcs matched flat timing to
-0.001 ps at SS and FF, and their ``scan_in`` and ``scan_out`` arcs equal those
-of the functional models (*Hand-off views and their checks*, section Results).
+The shift models of run release-1.1 matched flat shift-mode timing on all
+221 items at SS and at FF, every arc within 0.001 ps (``make views-check``),
+and their ``scan_in`` and ``scan_out`` arcs equal those of the functional
+models (*Hand-off views and their checks*, section Results).
 
 The model's arcs count from the slice's clock pin, so they include the
 insertion delay. By port group:
 
 .. generated: model_arcs
 
-Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-1.0, commit 0f9266a, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
+Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-1.1, commit da7d072, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
 
 .. list-table::
    :header-rows: 1
@@ -1039,20 +1044,20 @@ Model arcs by port group in ps: largest setup / largest hold / clock to output, 
      - SS
      - FF
    * - Sample port
-     - 95.6 / 201.7 / 560.4 to 569.9
-     - 6.9 / 160.3 / 367.6 to 369.0
+     - 135.6 / 195.8 / 561.2 to 571.0
+     - 30.2 / 153.7 / 369.6 to 371.0
    * - Decoded port
-     - 6.3 / 230.1 / 597.2 to 723.3
-     - -27.6 / 158.3 / 339.8 to 449.4
+     - 12.5 / 240.3 / 598.6 to 723.6
+     - -22.2 / 161.3 / 340.5 to 453.1
    * - APB
-     - 341.4 / 115.8 / 285.8 to 440.7
-     - 162.0 / 76.6 / 165.8 to 248.0
+     - 333.3 / 112.6 / 287.0 to 478.1
+     - 156.1 / 75.1 / 166.3 to 264.2
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - -147.8 / 220.8 / 453.1 to 578.0
-     - -117.5 / 154.9 / 275.8 to 367.7
+     - -150.5 / 217.4 / 452.5 to 579.4
+     - -120.3 / 156.2 / 274.7 to 368.5
    * - ``scan_in[7]``, ``scan_out[7]``
-     - -66.2 / 104.1 / 307.1 to 310.8
-     - -47.7 / 70.4 / 173.9 to 174.1
+     - -65.5 / 103.6 / 305.3 to 308.8
+     - -47.5 / 70.3 / 172.9 to 173.1
 
 .. end generated: model_arcs
 

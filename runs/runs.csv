@@ -29,3 +29,5 @@ release-3,final (make signoff of 7308153; sign-off by make signoff of bbb3c80: S
 release-1.0,final (make signoff of 0f9266a with an empty build folder; signoff run --release on its build: SIGNOFF PASS),27.8,0.0,0.3,0,0,12330
 repro-1.0,final (make signoff SIGNOFF_FLAGS=--release of 0202b6e with an empty build folder: SIGNOFF PASS),27.8,0.0,0.3,0,0,12330
 hold-1,final (make route and make signoff in the working checkout from release-1.0's placement; SIGNOFF FAIL on record alone: wire length 2.1% over release 1.0's record),25.0,0.0,8.5,0,0,12321
+hold-2,global route (study: link margin of 18 ps on links through one cell as well; not taken into the flow),0.5,0.0,10.1,0,n/a,12424
+release-1.1,final (make signoff SIGNOFF_FLAGS=--release of da7d072 with an empty build folder: SIGNOFF PASS; signoff run --release with the lock: SIGNOFF PASS),25.0,0.0,8.5,0,0,12321
