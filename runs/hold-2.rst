@@ -87,8 +87,12 @@ locked, and destroyed the wires of the ten nets that they touch::
 
 This is the count at which hold-1's ECO was stopped (923,466), so clearing
 the other nets' guides was not its cause. The first pass ran over the
-whole block at the memory of a full route, and the jump between 20% and 30%
-was not explained. The session was stopped there. Its pin access reported
-2,539 pins (DRT-0078), and what that count covers was not checked. A route of the whole block from its guides with the five cells in
+whole block at the memory of a full route. The release run's own first pass,
+which starts from no wires, counted 4,697 violations at 30%, and its pin
+access covered 2,484 pins and 55,960 groups against this session's 2,539
+and 55,965, so pin access does not explain the jump. What is left is the
+kept wires of the other nets, which the first pass seems to count against
+the new routes. That was not examined further, and the session was stopped
+at 30%. A route of the whole block from its guides with the five cells in
 place, which the tool notes give as the other way, was not tried: it costs
 a full detailed route (2 h here).
