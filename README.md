@@ -20,6 +20,27 @@ edge and the pins of both wide buses on the south edge are drawn as ticks
 outside the die. `runs/placed.png` shows the placement by unit with the port
 registers in black.
 
+## Targets
+
+The figures come from run release-1.1, the release run of commit da7d072
+(Release 1.1 below).
+
+| Target (requirements) | Goal | Measured | Run | State |
+|---|---|---|---|---|
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, uncertainty 40 ps (setup) and 8 ps (hold) | setup WNS +25.0 ps (SS), hold WNS +18.0 ps (SS) and +8.5 ps (FF), both modes, extracted | release-1.1 | met |
+| APB clock | 10 ns, uncertainty 200 ps (setup) | inside the slack check above | release-1.1 | met |
+| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 48.3 ps of 62.5 | release-1.1 | met |
+| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-1.1 (`bench`, `gatesim`) | met |
+| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-1.1 | met |
+| Starting utilization | 53% of the rows outside SRAMs and halos | 53.4% at the floorplan, 55.3% after placement repair (`make check-final`) | release-1.1 | met |
+| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-1.1 | met |
+| SLVT share | at most 32% of cells | 0.0% of 90,558 cells | release-1.1 | met |
+| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.66% (4.64 mV), VSS 0.82% (5.75 mV) at 31.38 mW on the workload | release-1.1 | met (SRAM power is an estimate) |
+| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 28.6 ps | release-1.1 | met |
+| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,451 at synthesis, 90,558 placed and routed | release-1.1 | met against the corrected plan; 1.8 times the requirements' estimate |
+| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on 62 of 308 windows; metal trace clean | release-1.1 | met, with the limits below |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the locked limits compared | release-1.1 | met |
+
 ## Release 1.1
 
 Release 1.1 is commit da7d072. Its run, release-1.1 (`runs/release-1.1.rst`),
@@ -119,24 +140,6 @@ repro-1.0 did (about 3 h 45 min on 8 threads):
 
 Later commits change the flow (release 1.1 above), so they no longer build
 release 1.0's layout.
-
-## Targets
-
-| Target (requirements) | Goal | Measured | Run | State |
-|---|---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, uncertainty 40 ps (setup) and 8 ps (hold) | setup WNS +25.0 ps (SS), hold WNS +18.0 ps (SS) and +8.5 ps (FF), both modes, extracted | release-1.1 | met |
-| APB clock | 10 ns, uncertainty 200 ps (setup) | inside the slack check above | release-1.1 | met |
-| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 48.3 ps of 62.5 | release-1.1 | met |
-| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-1.1 (`bench`, `gatesim`) | met |
-| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-1.1 | met |
-| Starting utilization | 53% of the rows outside SRAMs and halos | 53.4% at the floorplan, 55.3% after placement repair (`make check-final`) | release-1.1 | met |
-| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-1.1 | met |
-| SLVT share | at most 32% of cells | 0.0% of 90,558 cells | release-1.1 | met |
-| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.66% (4.64 mV), VSS 0.82% (5.75 mV) at 31.38 mW on the workload | release-1.1 | met (SRAM power is an estimate) |
-| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 28.6 ps | release-1.1 | met |
-| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,451 at synthesis, 90,558 placed and routed | release-1.1 | met against the corrected plan; 1.8 times the requirements' estimate |
-| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on 62 of 308 windows; metal trace clean | release-1.1 | met, with the limits below |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the locked limits compared | release-1.1 | met |
 
 ## What is closed and what is open
 
