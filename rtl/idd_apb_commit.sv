@@ -5,6 +5,8 @@ module idd_apb_commit #(
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
+  input  logic                presetn,            // port, asynchronous
+  input  logic                prst,               // pclk domain
 
   input  logic                commit_request,     // pclk domain
   input  logic [SET_BITS-1:0] staging_set,        // pclk domain, stable while requested
@@ -24,6 +26,44 @@ module idd_apb_commit #(
     .q   (request_sync)
   );
 
+  // REGISTER-FILE RESET SEEN
+  // Until the register-file reset has acted since power-on, the request and
+  // staging flops may hold power-up values, and that reset can act 30 ns after
+  // the compute reset has ended. Requests are therefore taken only after this
+  // side has seen the reset act and end. The presetn port itself closes them,
+  // because a pclk flop cannot be trusted to do so before that reset acts.
+  logic presetn_released;
+  logic register_reset_acting;
+  logic register_reset_seen;
+  logic requests_open;
+
+  idd_sync #(.WIDTH(1)) u_presetn_sync (
+    .clk (clk),
+    .d   (presetn),
+    .q   (presetn_released)
+  );
+
+  idd_sync #(.WIDTH(1)) u_register_reset_sync (
+    .clk (clk),
+    .d   (prst),
+    .q   (register_reset_acting)
+  );
+
+  always_ff @(posedge clk) begin
+    if (~presetn_released) begin
+      register_reset_seen <= 1'b0;
+      requests_open <= 1'b0;
+    end else begin
+      if (register_reset_acting) begin
+        register_reset_seen <= 1'b1;
+      end
+
+      if (register_reset_seen & ~register_reset_acting) begin
+        requests_open <= 1'b1;
+      end
+    end
+  end
+
   // COPY AND CHECK
   // The staging set is sampled on the synchronized request and kept only if
   // the request is still high three cycles later. A register-file reset
@@ -38,7 +78,7 @@ module idd_apb_commit #(
   logic       check_passed;
   logic       load;
 
-  assign copy = ~rst & request_sync & ~checking & ~commit_acknowledge & ~holding_valid;
+  assign copy = ~rst & requests_open & request_sync & ~checking & ~commit_acknowledge & ~holding_valid;
   assign check_done = checking & (check_count == 2'd2);
   assign check_passed = check_done & request_sync;
   assign load = holding_valid & ~decoder_busy;

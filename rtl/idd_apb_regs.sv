@@ -5,6 +5,7 @@ module idd_apb_regs #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  pclk,
+  input  logic                  presetn,          // port, for the clk side
   input  logic                  prst,
   input  logic                  scan_en,
 
@@ -190,6 +191,8 @@ module idd_apb_regs #(
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .presetn            (presetn),
+    .prst               (prst),
     .commit_request     (commit_request),
     .staging_set        (staging_set),
     .commit_acknowledge (commit_acknowledge),

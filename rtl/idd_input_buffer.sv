@@ -37,6 +37,7 @@ module idd_input_buffer (
   logic       open_next;
   logic [9:0] count_next;
   logic       hold_last;
+  logic       ready;
 
   assign accept = smp_valid & smp_ready;
   assign at_end = count == LAST_BEAT;
@@ -98,11 +99,15 @@ module idd_input_buffer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      smp_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      smp_ready <= accept_enable & ~hold_last;
+      ready <= accept_enable & ~hold_last;
     end
   end
+
+  // The register still shows its old value at the first edge at which the
+  // reset acts, so the reset closes the port directly.
+  assign smp_ready = ready & ~rst;
 
   // PACKING AND SRAM WRITE
   // Even beats go to the low half, odd beats to the high half, and the word is

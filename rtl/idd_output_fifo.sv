@@ -68,7 +68,9 @@ module idd_output_fifo (
 
   // PORT
   assign almost_full = count >= 3'd3;
-  assign dec_valid = count != 3'd0;
+  // The count still shows its old value at the first edge at which the reset
+  // acts, so the reset closes the port directly.
+  assign dec_valid = (count != 3'd0) & ~rst;
   assign dec_first = dec_valid & entry[read_pointer][32];
   assign dec_last = dec_valid & entry[read_pointer][33];
   assign dec_data = entry[read_pointer][31:0];

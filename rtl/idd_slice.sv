@@ -316,6 +316,7 @@ module idd_slice #(
     .clk           (clk),
     .rst           (rst),
     .pclk          (pclk),
+    .presetn       (presetn),
     .prst          (prst),
     .scan_en       (scan_en),
     .apb_psel      (apb_psel),

@@ -303,7 +303,9 @@ module idd_slice_tb;
 
   // RESET TRACKING
   // Cycle numbers at which rst_n last fell and rose. The synchronizer makes the logic see the
-  // reset from the third edge after the fall until the second edge after the rise.
+  // reset from the third edge after the fall until the second edge after the rise. A port value
+  // sampled in cycle N is transferred at edge N + 1, so no transfer may be offered from cycle
+  // reset_fall + 2 on.
   longint reset_fall = 0;
   longint reset_rise = -1;
   bit     need_commit_expected = 1'b1;   // smp_ready must stay low
@@ -312,7 +314,7 @@ module idd_slice_tb;
   bit     source_flush = 1'b0;
 
   function automatic bit ports_in_reset();
-    return cycle >= reset_fall + 3 && (reset_rise < reset_fall || cycle <= reset_rise + 2);
+    return cycle >= reset_fall + 2 && (reset_rise < reset_fall || cycle <= reset_rise + 2);
   endfunction
 
   function automatic bit reset_nearby();
@@ -1478,6 +1480,36 @@ module idd_slice_tb;
     wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, "NEED_COMMIT clears after the commit");
   endtask
 
+  // Power-on with a short compute reset: rst_n rises 0.2 ns after the second clk cycle, long
+  // before the register-file reset has acted, and presetn rises after preset_cycles pclk cycles.
+  // Whatever the register file powered up with, the port stays closed until software commits.
+  task automatic test_power_on();
+    int preset_cycles;
+
+    if (!$value$plusargs("preset_cycles=%d", preset_cycles))
+      preset_cycles = 8;
+    #(2.0 * clk_period + 0.2);
+    rst_n = 1'b1;
+    reset_rise = cycle;
+    #(real'(preset_cycles) * PCLK_PERIOD - $realtime);
+    presetn = 1'b1;
+    preset_rise_time = $realtime;
+    repeat (3) @(negedge pclk);
+
+    read_expect(ADDR_STATUS, STATUS_NEED_COMMIT, "STATUS after power-on");
+    read_expect(ADDR_IRQ_STATUS, IRQ_NEED_COMMIT, "IRQ_STATUS after power-on");
+    check_irq(1'b1, "NEED_COMMIT interrupt after power-on");
+    check_staging(SET_DEFAULT, "staging after power-on");
+    wait_cycles(800);
+    read_expect(ADDR_STATUS, STATUS_NEED_COMMIT, "NEED_COMMIT holds until a commit after power-on");
+
+    commit_set(SET_A);
+    wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, "NEED_COMMIT clears after the first commit");
+    push_codeword(0);
+    wait_results(1, CODEWORD_CYCLES + 4000, "cw0 after power-on");
+    check_count(1, "power-on");
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1497,6 +1529,7 @@ module idd_slice_tb;
       "need_commit": test_need_commit();
       "stress": test_stress();
       "final_reliability": test_final_reliability();
+      "power_on": test_power_on();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(200);

@@ -23,6 +23,16 @@ runs=(
   "+test=stress"
   "+test=final_reliability"
 )
+
+# POWER-ON RUNS
+# Power-up values reach every flop here: all ones, which give a pending commit request, and
+# four random starts. presetn rises after two and after eight pclk cycles.
+for preset_cycles in 2 8; do
+  runs+=("+test=power_on +preset_cycles=$preset_cycles +verilator+rand+reset+1")
+  for seed in 1 2 3 4; do
+    runs+=("+test=power_on +preset_cycles=$preset_cycles +verilator+rand+reset+2 +verilator+seed+$seed")
+  done
+done
 period_ns=1.25
 
 # VECTOR INDEX

@@ -74,6 +74,7 @@ module idd_apb_regs_tb #(
     .clk           (clk),
     .rst           (rst),
     .pclk          (pclk),
+    .presetn       (presetn),
     .prst          (prst),
     .scan_en       (1'b0),
     .apb_psel      (psel),
