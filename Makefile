@@ -21,7 +21,7 @@ ci-function:
 	$(MAKE) -j1 model-test units fourstate formal function
 
 ci-layout:
-	$(MAKE) -j1 place early check-floorplan
+	$(MAKE) -j1 place early check-floorplan check-modes
 
 test: ci
 
@@ -68,7 +68,7 @@ signoff-command:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # PROJECT'S OWN CHECKS ON THE FINAL LAYOUT
-own-checks: scan-shift fourstate check-final latency views-check
+own-checks: scan-shift fourstate check-final check-modes-final latency views-check
 
 scan-shift:
 	bash tests/scan/run.sh
@@ -78,6 +78,23 @@ check-final:
 	cd $(FLOW_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_CONFIG=flow/config.mk \
 	  PLACED_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  openroad -no_init -exit -threads 8 flow/check_floorplan.tcl
+
+# Every register has a clock and every endpoint a constraint, in each mode. The
+# self-test holds scan_en at 1 in the shift mode, which must leave registers
+# behind the clock gates without a clock.
+check_modes = cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(1) CHECK_CLOCK_TREE=$(2) $(3) \
+  openroad -no_init -exit -threads 8 flow/check_modes.tcl
+
+.PHONY: check-modes check-modes-final
+check-modes: place
+	$(call check_modes,$(FLOW_RESULTS)/3_place.odb,0,CHECK_MODE=func)
+	$(call check_modes,$(FLOW_RESULTS)/3_place.odb,0,CHECK_MODE=shift)
+	$(call check_modes,$(FLOW_RESULTS)/3_place.odb,0,CHECK_MODE=shift CHECK_SELFTEST=1)
+
+check-modes-final:
+	$(call check_modes,$(FLOW_RESULTS)/6_final.odb,1,CHECK_MODE=func)
+	$(call check_modes,$(FLOW_RESULTS)/6_final.odb,1,CHECK_MODE=shift)
+	$(call check_modes,$(FLOW_RESULTS)/6_final.odb,1,CHECK_MODE=shift CHECK_SELFTEST=1)
 
 # The workload run holds five codewords back to back at full rate, each within
 # the latency bound, and the other bench runs come with it.

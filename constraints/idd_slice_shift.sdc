@@ -18,10 +18,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# MODE
-# Scan enable is high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT ELECTRICALS
 set clock_ports [get_ports {clk pclk}]
 set sample_inputs [get_ports {smp_valid smp_first smp_last smp_data[*]}]
@@ -80,7 +76,26 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$pclk_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[7]}]
 
+# scan_en is left free and timed against both clocks. Held at 1 by case analysis,
+# it would make the clock gates' conditional CLK to GCLK arc always true, and
+# OpenSTA then passes no rising edge through them, so every register behind a
+# gate would go untimed.
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
+
+# FUNCTIONAL PORTS
+# The functional inputs hold still while the chains shift, and the functional
+# outputs carry no scan data, so neither is timed here.
+set held_inputs [concat $sample_inputs $decoded_inputs $apb_inputs]
+set held_outputs [concat $sample_outputs $decoded_outputs $apb_outputs]
+set_false_path -from $held_inputs
+set_false_path -to $held_outputs
+
 # RESETS
+# Both resets are held high during the shift, and keep the functional mode's
+# bound on the wire to their first synchronizer stage.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
 
@@ -90,7 +105,8 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation exists with an asynchronous source.
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asynchronous and enters a two-flop synchronizer in pclk, bounded alike.
+# presetn is asynchronous and enters a two-flop synchronizer in pclk and one in
+# clk, bounded alike.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
 # No hold relation exists with an asynchronous source.
 set_false_path -hold -from [get_ports presetn]

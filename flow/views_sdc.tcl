@@ -68,7 +68,6 @@ close $sdc_in
 set body {}
 set outside {}
 set unwrap 0
-set scan_enable_held 0
 foreach line $lines {
   # The flow's own switch and the comment on it go, the body stays.
   if {[regexp {^if \{!\[info exists ::idd_flow_scan_en_free\]\} \{$} $line]} {
@@ -87,15 +86,6 @@ foreach line $lines {
   }
 
   if {$line eq "source /opt/signoff/sdc.tcl"} {
-    continue
-  }
-
-  # The shift model leaves scan_en free, and the comment on its case analysis goes too.
-  if {$mode eq "shift_model" && [regexp {^set_case_analysis 1 \[get_ports scan_en\]$} $line]} {
-    while {[string match "#*" [lindex $body end]]} {
-      set body [lrange $body 0 end-1]
-    }
-    set scan_enable_held 1
     continue
   }
 
@@ -128,24 +118,12 @@ if {$unwrap} {
   error "$source_sdc: the scan enable block does not close"
 }
 
-# SHIFT MODEL PORTS
-# scan_en stays free, so that it gets setup and hold arcs against both clocks.
-# Held at 1 by case analysis, it makes the clock gates' conditional CLK to GCLK
-# arc always true, and OpenSTA then drops the unconditional arc, the only one
-# that passes a rising edge, so every register behind a gate would be unclocked.
-# The functional ports and the resets hold still while the chains shift.
+# SHIFT MODEL RESETS
+# The resets hold still during the shift and get no arcs in the shift model.
 if {$mode eq "shift_model"} {
-  if {!$scan_enable_held} {
-    error "$source_sdc: no case analysis on scan_en to leave out"
-  }
-  lappend body "" "# SHIFT MODEL PORTS"
-  lappend body "# scan_en is left free, so that it has arcs against both clocks and every"
-  lappend body "# clock gate passes the rising edge. The functional ports and the resets"
-  lappend body "# hold still during the shift and get no arcs."
-  lappend body "set held_inputs \[concat \$sample_inputs \$decoded_inputs \$apb_inputs \$reset_inputs\]"
-  lappend body "set held_outputs \[concat \$sample_outputs \$decoded_outputs \$apb_outputs\]"
-  lappend body "set_false_path -from \$held_inputs"
-  lappend body "set_false_path -to \$held_outputs"
+  lappend body "" "# RESETS IN THE MODEL"
+  lappend body "# Both resets are held high during the shift and get no arcs."
+  lappend body "set_false_path -from \$reset_inputs"
 }
 
 # Section titles left without a command go, and so do repeated blank lines.

@@ -106,20 +106,20 @@ reason = "registers are 32-bit words at word-aligned addresses, so the two byte-
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.meta"]
-modes = ["func"]
-reason = "compute reset, asserted asynchronously and released through its own synchronizer"
+modes = ["func", "shift"]
+reason = "compute reset, which enters a two-flop synchronizer in clk and acts synchronously from the third rising clk edge after rst_n falls"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_prst_sync.meta"]
-modes = ["func"]
-reason = "register-file reset, asserted asynchronously and released through its own synchronizer"
+to = ["u_prst_sync.meta", "u_apb_regs.u_commit.u_presetn_sync.meta"]
+modes = ["func", "shift"]
+reason = "register-file reset, which enters a two-flop synchronizer in pclk and acts synchronously from the third rising pclk edge after presetn falls; a second two-flop synchronizer in clk keeps commit requests closed until that reset has acted"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.commit_request", "u_apb_regs.u_commit.commit_acknowledge", "u_apb_regs.u_commit.need_commit", "u_apb_regs.u_status.status_request", "u_apb_regs.status_acknowledge"]
-reason = "request and acknowledge levels of the commit and status handshakes, and the NEED_COMMIT level"
+from = ["u_apb_regs.commit_request", "u_apb_regs.u_commit.commit_acknowledge", "u_apb_regs.u_commit.need_commit", "u_apb_regs.u_status.status_request", "u_apb_regs.status_acknowledge", "u_prst_sync.q"]
+reason = "request and acknowledge levels of the commit and status handshakes, the NEED_COMMIT level, and the synchronized register-file reset, which the clk side watches before it takes a commit request"
 
 [[crossing]]
 scheme = "qualified"
@@ -138,7 +138,7 @@ reason = "status snapshot, loaded only while no request is out and held until th
 top = "idd_slice_tb"
 files = ["tb/idd_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=final_reliability"]
+plusargs = ["+test=final_reliability", "+test=preset_commit +slow_clk_ns=10.1", "+test=power_on +preset_cycles=2 +verilator+rand+reset+1", "+test=power_on +preset_cycles=8 +verilator+rand+reset+1"]
 
 [power]
 workload = "test=workload"

@@ -328,13 +328,12 @@ def flat_arcs(views, mode, corner, platform, work, model, ports, clock_ports, he
     kept = [line for line in handoff_sdc.read_text().splitlines()
             if not re.match(r"\s*(set_input_delay|set_output_delay|set_driving_cell)\b", line)]
 
-    # The shift model leaves scan_en free, and so does the flat run. Held at 1,
-    # it leaves OpenSTA no rising edge through the clock gates.
+    # scan_en stays free in the shift, in the model and in the flat run. Held at
+    # 1, it would leave OpenSTA no rising edge through the clock gates.
     if mode == "shift":
-        held_enable = [line for line in kept if re.fullmatch(r"set_case_analysis 1 \[get_ports scan_en\]", line)]
-        if len(held_enable) != 1:
-            raise CheckError(f"{handoff_sdc} holds scan_en by case analysis {len(held_enable)} times, once expected")
-        kept.remove(held_enable[0])
+        held_enable = [line for line in kept if re.match(r"\s*set_case_analysis\b.*\bscan_en\b", line)]
+        if held_enable:
+            raise CheckError(f"{handoff_sdc} holds scan_en by case analysis: {held_enable[0]}")
     name = stem(mode, corner)
     sdc = work / f"flat_{name}.sdc"
     sdc.write_text("\n".join(kept) + "\n")
