@@ -532,20 +532,20 @@ sign-off configuration hold these figures.
    * - ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_data``, ``smp_ready``
      - clk
      - 500
-     - func, shift
+     - func
      - BUFx4
      - 5 fF
    * - ``dec_ready``, ``dec_valid``, ``dec_first``, ``dec_last``,
        ``dec_data``, ``dec_parity_errors``
      - clk
      - 550
-     - func, shift
+     - func
      - BUFx4
      - 15 fF
    * - ``apb_*``
      - pclk
      - 4,500
-     - func, shift
+     - func
      - BUFx4
      - 10 fF
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
@@ -574,20 +574,26 @@ sign-off configuration hold these figures.
      -
    * - ``scan_en``
      - none
-     - held at 0 (func) or 1 (shift)
-     - func, shift
+     - held at 0
+     - func
      - BUFx4
      - 10 fF
+   * -
+     - clk, pclk
+     - 4,000
+     - shift
+     -
+     -
    * - ``rst_n``
      - clk
      - 1,250 to the first synchronizer stage, no hold check
-     - func, shift
+     - func
      - BUFx4
      - 10 fF
    * - ``presetn``
      - pclk
      - 1,250 to the first synchronizer stage, no hold check
-     - func, shift
+     - func
      - BUFx4
      - 10 fF
    * - ``clk``, ``pclk``
@@ -604,8 +610,9 @@ of the routes in the row (specification, section Port drivers and loads). A
 top route that is longer than that basis must be timed by the top with the
 slice's netlist and parasitics.
 
-In the shift mode both clocks run at 10 ns, and the sample, decoded and APB
-ports keep their functional budgets. No path joins an input and an output of
+In the shift mode both clocks run at 10 ns. The sample, decoded and APB ports
+and the resets hold still there and are not timed, while ``scan_en`` is timed
+against both clocks. No path joins an input and an output of
 the sample or decoded ports without a register (specification, section Port
 budgets).
 
@@ -673,7 +680,10 @@ own ``apb_irq``, active high and registered in pclk.
 The sequence after power-on is the following:
 
 1. Both clocks run. ``rst_n`` and ``presetn`` are asserted together for at
-   least two cycles of their clocks and released in either order.
+   least two cycles of their clocks and released in either order. Until the
+   third rising ``clk`` edge after that, the port outputs hold power-up
+   values, so the sample source must not offer a beat and the formatter must
+   not take a decoded beat before that edge.
 2. NEED_COMMIT is then 1 and its interrupt is enabled from reset, so
    ``apb_irq`` rises. ``smp_ready`` stays 0.
 3. Software writes TAPS (0x020) and PATTERN_0 to PATTERN_3 (0x040 to 0x04C),
@@ -778,9 +788,9 @@ length to equal the chain file's; the release run's record gives its result.
 The tester shifts at 100 MHz, with ``clk`` and ``pclk`` both at 10 ns, and
 all eight chains can shift at once. During the shift the top must hold:
 
-* ``scan_en`` at 1 for the whole shift. Sign-off holds it constant by case
-  analysis in both modes, so a change of ``scan_en`` is not timed, and it
-  must change only while both clocks are stopped.
+* ``scan_en`` at 1 for the whole shift. The shift mode times it against both
+  clocks within the scan ports' budget of 4,000 ps, and the functional mode
+  holds it at 0 by case analysis.
 * ``rst_n`` and ``presetn`` released (high), as in the scan shift check. A
   reset during the shift was not simulated.
 * the functional inputs at a steady value. The check held them at 0.
@@ -976,16 +986,13 @@ The sample, decoded and APB ports and the resets keep their pins but have no
 arcs in the shift models. The inputs among them and the resets are held
 during the shift (see Scan), and the outputs carry no scan data, so their
 timing is taken from the functional models. The arcs of ``scan_en`` bound its
-change before the first and after the last shift edge, which the top must
-make with both clocks stopped.
+change before the first and after the last shift edge.
 
-``idd_slice_shift.sdc`` holds ``scan_en`` at 1 by case analysis. With that
-case analysis OpenSTA passes no rising edge through the
-``ICGx1_ASAP7_75t_R`` clock gates, so every register behind a gate is left
-unclocked (*Hand-off views and their checks*, section Shift models). The
-shift models are therefore written with ``scan_en`` free, and a flat timing
-of the row in the shift mode with OpenSTA must leave it free as well, or the
-registers behind the gates go untimed.
+``idd_slice_shift.sdc`` leaves ``scan_en`` free, as the shift models do. Held
+at 1 by case analysis, it would make OpenSTA pass no rising edge through the
+``ICGx1_ASAP7_75t_R`` clock gates, so every register behind a gate would be
+unclocked (*Hand-off views and their checks*, section Shift models). A flat
+timing of the row in the shift mode must leave it free as well.
 
 ``make views-check`` compares each timing model, arc by arc, with flat
 timing of the final netlist and SPEF at the same corner and in the same mode

@@ -186,6 +186,8 @@ It is 0 in these cases:
 * when the next beat of an open codeword would be its beat 1023 and the
   decoder is busy with the previous codeword (the last-beat hold).
 
+It is 1 otherwise, from one clk cycle after the case ends.
+
 The last-beat hold applies to whatever the beat at that position carries. The
 decoder counts as busy from the start of a codeword's decoding until its
 ``dec_last`` beat has been transferred.
@@ -266,7 +268,7 @@ access phase, and completes at the first rising edge of pclk in the access
 phase at which ``apb_pready`` is 1. ``apb_pready`` is 1 except while the
 register-file reset is active, when it is 0 and the access waits.
 ``apb_pslverr`` and, for reads, ``apb_prdata`` are valid in the cycle in which
-the access completes.
+the access completes. A read returns the register's value in that cycle.
 
 The decoder uses ``apb_paddr[11:2]``. ``apb_paddr[1:0]`` are ignored, and
 writes are full 32-bit writes. Unused bits read 0, and writes to them
@@ -353,7 +355,8 @@ are ignored. Reads have no side effects.
      - 8:0
      - Count
      - 0
-     - Parity-failure count of the last decoded codeword
+     - Parity-failure count of the last codeword whose ``dec_last`` beat was
+       transferred
    * - 0x020
      - TAPS
      - RW
@@ -438,12 +441,16 @@ decodes with the new set.
 Status
 ~~~~~~
 
-The clk side keeps CODEWORDS, FRAMING_ERRORS, PARITY and two sticky events
-(a codeword done, a framing error) gathered since the last transfer. A
-four-phase handshake carries a snapshot of these to the pclk side over and
-over. The pclk side loads its copies from each snapshot and ORs the events
-into IRQ_STATUS.DONE and IRQ_STATUS.FRAMING. A change on the clk side shows in
-the registers within 20 pclk cycles.
+The clk side keeps CODEWORDS, FRAMING_ERRORS, PARITY and two sticky events,
+a codeword done (its ``dec_last`` beat transferred) and a framing error,
+gathered since the last transfer. A four-phase handshake carries a snapshot
+of these to the pclk side over and over. The pclk side loads its copies from
+each snapshot and ORs the events into IRQ_STATUS.DONE and IRQ_STATUS.FRAMING.
+A change on the clk side shows in the registers within 20 pclk cycles, or
+within 20 pclk cycles of the end of a reset that acts in that time.
+
+pclk may stop between APB accesses. Decoding goes on, and the registers catch
+up within 20 pclk cycles of its restart.
 
 NEED_COMMIT does not travel with the snapshot. It is a clk-side level with a
 two-flop synchronizer of its own, and it shows in STATUS and IRQ_STATUS
@@ -453,8 +460,9 @@ Interrupt
 ~~~~~~~~~
 
 ``apb_irq`` is the OR of the bits of IRQ_STATUS & IRQ_ENABLE, registered in
-pclk, so it follows them one pclk cycle later. It is 0 while the
-register-file reset is active. Because IRQ_ENABLE resets to 0x1, the
+pclk, so it follows them one pclk cycle later. It falls at the first pclk
+edge at which the register-file reset acts and stays 0 until the reset has
+ended. Because IRQ_ENABLE resets to 0x1, the
 NEED_COMMIT interrupt is enabled from reset.
 
 
@@ -466,7 +474,11 @@ edge of its clock after the reset input falls up to the second rising edge
 after it rises. A reset input must stay low for at least two cycles of its
 clock, and both clocks must run during reset. At power-on the port outputs
 hold their flops' power-up values until the reset acts, so a source must not
-offer a beat before the third rising ``clk`` edge.
+offer a beat, and a sink must not take a decoded beat, before the third rising
+``clk`` edge. From that edge on ``smp_ready`` and ``dec_valid`` are 0 until
+the reset has ended. Whatever the APB side powered up with, NEED_COMMIT is 1
+after both resets of a power-on have ended, and the sample port stays closed
+until software commits a set.
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +572,12 @@ Where requests meet
      - The order is free. Each reset does only what its row in Resets says,
        and each side raises a new handshake request only after it has seen
        the acknowledge low, so both handshakes stay consistent. When both
-       have been asserted, NEED_COMMIT is 1 after both have ended, the
-       staging registers hold their defaults and ``apb_irq`` rises.
+       have been asserted, the staging registers hold their defaults after
+       both have ended. If ``presetn`` fell before ``rst_n`` rose, as at
+       power-on, NEED_COMMIT is then 1 and ``apb_irq`` rises. Otherwise a
+       commit that was pending may have been taken by the clk side after its
+       own reset, as in the row ``rst_n`` during a pending commit, and
+       NEED_COMMIT is then 0. Either outcome can occur.
    * - NEED_COMMIT across a register-file reset
      - The level is kept on the clk side. STATUS.NEED_COMMIT and
        IRQ_STATUS.NEED_COMMIT show it again as soon as the reset ends, and

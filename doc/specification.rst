@@ -772,7 +772,8 @@ domain and writes COMMIT. A four-phase request and acknowledge through
 two-flop synchronizers carries the set.
 
 1. On the synchronized request, the clk side copies the staging set into the
-   holding register.
+   holding register. It takes no request until it has seen the register-file
+   reset act and end since ``presetn`` last fell (see Power-on).
 2. It acknowledges only if the request is still high three cycles after the
    copy, and otherwise discards the copy. A register-file reset drops the
    request, and three cycles cover the synchronizer delay, so a copy taken
@@ -791,6 +792,24 @@ cleared only when a committed set becomes active. It reaches the pclk side
 through a two-flop synchronizer of its own and drives STATUS.NEED_COMMIT and
 its interrupt directly.
 
+Power-on
+~~~~~~~~
+
+Until the register-file reset has acted, the request and staging flops of the
+APB side hold power-up values. At power-on the compute reset can end 30 ns
+before that reset acts, so the clk side must not trust the request on the
+strength of its own reset. Two more two-flop synchronizers in clk watch the
+``presetn`` port and the synchronized register-file reset. While ``presetn``
+is seen low, requests are closed. They open only after the register-file
+reset has been seen to act and then to end. The port is watched directly,
+because a pclk flop may itself hold a power-up value until that reset acts.
+A compute reset alone leaves the requests open, so a commit pending across it
+is still taken.
+
+The ports close with the reset's first acting edge. ``smp_ready`` and
+``dec_valid`` are each gated with the synchronized compute reset, since the
+registers behind them show their old value at that edge.
+
 Crossings
 ~~~~~~~~~
 
@@ -807,6 +826,12 @@ Crossings
    * - ``presetn``
      - port to pclk
      - Two-flop synchronizer
+   * - ``presetn``
+     - port to clk
+     - Two-flop synchronizer, closes commit requests
+   * - Register-file reset (synchronized)
+     - pclk to clk
+     - Two-flop synchronizer, opens commit requests after it ends
    * - Commit request, acknowledge
      - pclk to clk, clk to pclk
      - Four-phase handshake, two-flop synchronizer on each

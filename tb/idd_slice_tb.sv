@@ -63,6 +63,9 @@ module idd_slice_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.25;
+    // A run may slow clk down to about the pclk rate, where the register-file reset reaches
+    // the clk side within the commit check.
+    void'($value$plusargs("slow_clk_ns=%f", clk_period));
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
@@ -1540,6 +1543,7 @@ module idd_slice_tb;
   initial begin
     string name;
     real limit_ns;
+    real slow_clk_ns;
 
     if (!$value$plusargs("test=%s", name))
       name = "workload";
@@ -1548,6 +1552,8 @@ module idd_slice_tb;
       "preset_commit": limit_ns = 600_000.0;
       default: limit_ns = 90_000.0;
     endcase
+    if ($value$plusargs("slow_clk_ns=%f", slow_clk_ns))
+      limit_ns = limit_ns * slow_clk_ns / 1.25;
     #(limit_ns);
     abort($sformatf("watchdog: test %s still running after %0.0f ns", name, limit_ns));
   end

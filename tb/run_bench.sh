@@ -22,6 +22,7 @@ runs=(
   "+test=need_commit"
   "+test=stress"
   "+test=final_reliability"
+  "+test=preset_commit +slow_clk_ns=10.1"
 )
 
 # POWER-ON RUNS

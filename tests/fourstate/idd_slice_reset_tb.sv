@@ -96,6 +96,7 @@ module idd_slice_reset_tb;
   // BOOKKEEPING
   string  step = "power-on reset";
   longint clk_cycle = 0;
+  bit     closed_until_commit = 1'b0;
   longint clk_samples = 0;
   longint pclk_samples = 0;
   longint beats_out = 0;
@@ -147,6 +148,8 @@ module idd_slice_reset_tb;
     if (clk_checked) begin
       clk_samples++;
       check_bit("smp_ready", smp_ready);
+      if (closed_until_commit && smp_ready === 1'b1)
+        fail("smp_ready is 1 before the first commit");
       check_bit("dec_valid", dec_valid);
       check_bit("dec_first", dec_first);
       check_bit("dec_last", dec_last);
@@ -311,8 +314,43 @@ module idd_slice_reset_tb;
   bit          long_run;
   logic [31:0] status;
 
+  int          preset_cycles;
+
   initial begin
     long_run = $test$plusargs("long");
+
+    // Power-on with a short compute reset: rst_n rises 0.2 ns after the second
+    // clk cycle, before the register-file reset has acted, and presetn after
+    // preset_cycles pclk cycles. The port must stay closed until the commit.
+    if ($value$plusargs("early_release=%d", preset_cycles)) begin
+      closed_until_commit = 1'b1;
+      fork
+        idle_traffic(IDLE_CYCLES);
+        begin
+          #(2.0 * CLK_PERIOD + 0.2);
+          rst_n = 1'b1;
+          #(real'(preset_cycles) * PCLK_PERIOD - $realtime);
+          presetn = 1'b1;
+          step = "reads after power-on";
+          read_status(status);
+          if (status !== 32'h2)
+            fail($sformatf("STATUS 0x%08h after power-on, NEED_COMMIT alone expected", status));
+          read_registers();
+          if (apb_irq !== 1'b1)
+            fail("apb_irq is not 1 after power-on");
+          step = "idle after power-on";
+        end
+      join
+
+      step = "commit";
+      closed_until_commit = 1'b0;
+      commit_staging_set();
+      step = "a few beats";
+      send_beats(FEW_BEATS);
+      $display("CHECK PASS %0d clk and %0d pclk samples, %0d APB reads, %0d decoded beats",
+               clk_samples, pclk_samples, reads, beats_out);
+      $finish;
+    end
 
     // Both resets from time zero, with beats offered throughout. dec_ready
     // stays low, so the output FIFO gate has no enable but the reset. No beat

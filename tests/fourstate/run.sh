@@ -98,14 +98,21 @@ simulate() {
   grep -q '^CHECK PASS' "$out/$name.log" && ! grep -q '^CHECK FAIL' "$out/$name.log"
 }
 
+# The short check adds two power-ons whose compute reset ends 0.2 ns after the
+# second clk cycle, with presetn released after 2 and after 8 pclk cycles.
 if [ $mode != selftest ]; then
   build $mode "${sources[@]}" || { echo "CHECK FAIL compile error"; exit 1; }
   if [ $mode = long ]; then
     simulate $mode 3600 +long
-  else
-    simulate $mode 120
+    exit $?
   fi
-  exit $?
+  status=0
+  simulate $mode 120 || status=1
+  for preset_cycles in 2 8; do
+    cp "$out/$mode.vvp" "$out/early_$preset_cycles.vvp"
+    simulate early_$preset_cycles 120 +early_release=$preset_cycles || status=1
+  done
+  exit $status
 fi
 
 # SELF-TEST
