@@ -595,10 +595,10 @@ Where requests meet
        clk side takes the set again after the reset. Otherwise
        COMMIT_PENDING falls, NEED_COMMIT stays 1 and software commits again.
    * - ``presetn`` during a pending commit
-     - Either the set was acknowledged before the reset reached the request
-       and becomes active, or the copy is discarded. The order is free, and
-       no mix of old and new values is ever loaded. COMMIT_PENDING reads 0
-       after the reset.
+     - Either the clk side copied the set before it saw ``presetn`` fall,
+       and the set becomes active, or the set is not taken and a copy in
+       progress is discarded. The order is free, and no mix of old and new
+       values is ever loaded. COMMIT_PENDING reads 0 after the reset.
    * - W1C write and a new event on the same bit in one pclk cycle
      - The bit stays set.
    * - Codeword done and framing error in one clk cycle
