@@ -85,6 +85,18 @@ set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 
+# Each register's SE pin is timed against its own clock. Against the other clock
+# scan_en is bounded by one shift period, because the tester changes it only
+# between the shift edges of both clocks. The crossing bound of 1,250 ps would
+# leave no room for its 4,000 ps budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# No hold relation exists between the two asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# As above, for the delay against pclk at registers clocked by clk.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# No hold relation exists between the two asynchronous clocks.
+set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # FUNCTIONAL PORTS
 # The functional inputs hold still while the chains shift, and the functional
 # outputs carry no scan data, so neither is timed here.

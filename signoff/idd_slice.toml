@@ -117,6 +117,12 @@ modes = ["func", "shift"]
 reason = "register-file reset, which enters a two-flop synchronizer in pclk and acts synchronously from the third rising pclk edge after presetn falls; a second two-flop synchronizer in clk keeps commit requests closed until that reset has acted"
 
 [[crossing]]
+scheme = "static"
+from = ["smp_valid", "smp_first", "smp_last", "smp_data", "dec_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes = ["shift"]
+reason = "functional inputs, which hold still while the chains shift, so the shift constraints do not time them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.commit_request", "u_apb_regs.u_commit.commit_acknowledge", "u_apb_regs.u_commit.need_commit", "u_apb_regs.u_status.status_request", "u_apb_regs.status_acknowledge", "u_prst_sync.q"]
 reason = "request and acknowledge levels of the commit and status handshakes, the NEED_COMMIT level, and the synchronized register-file reset, which the clk side watches before it takes a commit request"
