@@ -788,9 +788,10 @@ length to equal the chain file's; the release run's record gives its result.
 The tester shifts at 100 MHz, with ``clk`` and ``pclk`` both at 10 ns, and
 all eight chains can shift at once. During the shift the top must hold:
 
-* ``scan_en`` at 1 for the whole shift. The shift mode times it against both
-  clocks within the scan ports' budget of 4,000 ps, and the functional mode
-  holds it at 0 by case analysis.
+* ``scan_en`` at 1 for the whole shift. The shift mode times it against the
+  clock of each register within the scan ports' budget of 4,000 ps, and
+  against the other clock within one shift period. The functional mode holds
+  it at 0 by case analysis.
 * ``rst_n`` and ``presetn`` released (high), as in the scan shift check. A
   reset during the shift was not simulated.
 * the functional inputs at a steady value. The check held them at 0.

@@ -859,7 +859,9 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and
 eight chains shift. Chains 0 to 6 are in the clk domain and chain 7 is in the
 pclk domain, and no chain mixes domains. The clock gates are
 ``ICGx1_ASAP7_75t_R`` cells whose SE pin is ``scan_en``, so all gates are open
-while shifting. In ``func``, ``scan_en`` is 0.
+while shifting. In ``func``, ``scan_en`` is 0. The shift constraints leave
+``scan_en`` free rather than hold it at 1, because with SE held at 1 the
+timer passes no rising edge through these gates.
 
 
 Floorplan

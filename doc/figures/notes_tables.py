@@ -184,8 +184,8 @@ def build_tables(build, run, commit):
            f"{len(states) - states.count('pass') - states.count('n/a')} other"],
         ["Die", f"{die_w:.2f} x {die_h:.2f} µm ({num(f('die_area_um2'), 0)} µm²)"],
         ["Setup WNS, SS (func, shift)", f"+{ps(slack('func', 'SS', 'setup'))}, +{ps(slack('shift', 'SS', 'setup'))} ps"],
-        ["Hold WNS, SS and FF (both modes)", f"+{ps(min(slack(m, 'SS', 'hold') for m in ('func', 'shift')))}, "
-                                          f"+{ps(min(slack(m, 'FF', 'hold') for m in ('func', 'shift')))} ps"],
+        ["Hold WNS, SS and FF (func; shift)", f"+{ps(slack('func', 'SS', 'hold'))}, +{ps(slack('func', 'FF', 'hold'))} ps; "
+                                           f"+{ps(slack('shift', 'SS', 'hold'))}, +{ps(slack('shift', 'FF', 'hold'))} ps"],
         ["clk insertion delay, SS and FF", f"{ps(f('clock_arrival_clk_func_SS_ns'))}, {ps(f('clock_arrival_clk_func_FF_ns'))} ps"],
         ["pclk insertion delay, SS and FF", f"{ps(f('clock_arrival_pclk_func_SS_ns'))}, {ps(f('clock_arrival_pclk_func_FF_ns'))} ps"],
         ["Port skew, clk, SS", f"{ps(f('port_skew_ns'))} ps (at most 62.5)"],
