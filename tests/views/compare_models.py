@@ -199,11 +199,13 @@ foreach task $tasks {
   set clock [dict get $clocks $clock_port]
   set_input_delay 0 -clock $clock $inputs
 
-  # Setup and hold, from the worst path of the clock's group. Outputs get
+  # Setup and hold, from the worst path to the clock's registers. Outputs get
   # their delays only afterwards, or a port-to-port path could be the worst.
+  # presetn reaches a synchronizer in each clock under one exception, whose
+  # paths share a group, so the search is held to one clock at a time.
   foreach name $registered {
     foreach transition {rise fall} {
-      foreach end [find_timing_paths -${transition}_from [port $name] -path_delay min_max \
+      foreach end [find_timing_paths -${transition}_from [port $name] -to [get_clocks $clock] -path_delay min_max \
                      -group_path_count 1 -endpoint_path_count 1] {
         if {[$end is_output_delay] || [get_name [$end target_clk]] ne $clock} { continue }
         set role [$end check_role]
