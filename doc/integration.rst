@@ -18,12 +18,12 @@ check, the scan chain file and an OpenSTA reading of the views at SS and FF
 (``doc/figures/port_figures.tcl``). The prose around them gives no figure of
 its own unless it names the run.
 
-The layout to hand off is that of release 1.1 (see the README for its commit,
+The layout to hand off is that of release 1.2 (see the README for its commit,
 its run and its verdict).
 
 .. generated: summary
 
-Sign-off figures of run release-1.1, commit da7d072:
+Sign-off figures of run release-1.2, commit de7e250:
 
 .. list-table::
    :header-rows: 1
@@ -32,34 +32,32 @@ Sign-off figures of run release-1.1, commit da7d072:
    * - Figure
      - Value
    * - Sign-off verdict
-     - SIGNOFF PASS with the release bars: 28 checks passed, 6 not applicable, 0 other
+     - SIGNOFF PASS with the release bars: 29 checks passed, 5 not applicable, 0 other
    * - Die
      - 213.03 x 133.11 µm (28,356 µm²)
    * - Setup WNS, SS (func, shift)
-     - +25.0, +279.3 ps
-   * - Hold WNS, SS and FF (both modes)
-     - +18.0, +8.5 ps
+     - +26.6, +839.7 ps
+   * - Hold WNS, SS and FF (func; shift)
+     - +23.5, +5.1 ps; +23.5, +6.3 ps
    * - clk insertion delay, SS and FF
-     - 315.0, 200.0 ps
+     - 313.7, 198.8 ps
    * - pclk insertion delay, SS and FF
-     - 170.7, 103.4 ps
+     - 161.6, 96.7 ps
    * - Port skew, clk, SS
-     - 48.3 ps (at most 62.5)
+     - 31.8 ps (at most 62.5)
    * - Worst clock pin slew, TT
-     - 28.6 ps (at most 60)
+     - 24.0 ps (at most 60)
    * - Power on the workload at TT, of it SRAMs
-     - 31.38 mW, 10.94 mW
+     - 31.27 mW, 10.94 mW
    * - Static IR drop, VDD and VSS
-     - 0.66%, 0.82%
+     - 0.70%, 0.82%
    * - Cells placed and routed, cell area
-     - 90,558, 12,321 µm²
+     - 90,380, 12,299 µm²
 
 .. end generated: summary
 
-The release run had no copy of the locked limits beside its checkout, so
-sign-off's ``lock`` check was not applicable there. A second sign-off run with
-the release bars on the same layout, with the limits compared, gave SIGNOFF
-PASS with 29 checks passed (``runs/release-1.1.rst``).
+The release run had the locked limits beside its checkout, so sign-off's
+``lock`` check compared them (``runs/release-1.2.rst``).
 
 Sign-off checks hold with a hold uncertainty of 8 ps on both clocks, so a
 path at the worst hold slack above still has 8 ps more before it would miss
@@ -152,7 +150,7 @@ tracks of the slice (0.048 µm pitch, the pin pitch being 42 tracks).
 
 .. generated: south_pins
 
-83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-1.1, commit da7d072, abstract):
+83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-1.2, commit de7e250, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +235,7 @@ section Pin order. The north and east edges carry no pin.
 
 .. generated: west_pins
 
-The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-1.1, commit da7d072, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
+The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-1.2, commit de7e250, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
 
 .. end generated: west_pins
 
@@ -272,7 +270,7 @@ them, and M7, M6, M5, M2 and M1 complete the grid down to the rails.
 
 .. generated: straps
 
-M9 supply pins (run release-1.1, commit da7d072, abstract):
+M9 supply pins (run release-1.2, commit de7e250, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +310,7 @@ left to the top is 3% less the slice's own drop.
 
 .. generated: drop
 
-Static drop at 0.7 V (run release-1.1, commit da7d072, sign-off ``ir``):
+Static drop at 0.7 V (run release-1.2, commit de7e250, sign-off ``ir``):
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +320,10 @@ Static drop at 0.7 V (run release-1.1, commit da7d072, sign-off ``ir``):
      - Slice's own drop
      - Left to the top
    * - VDD
-     - 0.66% (4.64 mV)
-     - 2.34% (16.4 mV)
+     - 0.70% (4.91 mV)
+     - 2.30% (16.1 mV)
    * - VSS
-     - 0.82% (5.75 mV)
+     - 0.82% (5.77 mV)
      - 2.18% (15.2 mV)
 
 .. end generated: drop
@@ -346,7 +344,7 @@ sink whose insertion delay is that mean arrival.
 
 .. generated: clocks
 
-Clock arrivals (run release-1.1, commit da7d072; own OpenSTA reading, sign-off's mean in parentheses):
+Clock arrivals (run release-1.2, commit de7e250; own OpenSTA reading, sign-off's mean in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -359,24 +357,24 @@ Clock arrivals (run release-1.1, commit da7d072; own OpenSTA reading, sign-off's
      - Port registers from the mean (spread; count)
    * - clk
      - SS
-     - 315.1 ps (315.0)
-     - 293.5 to 370.6 ps (9153)
-     - +3.3 to +48.2 ps (44.9; 258)
+     - 313.8 ps (313.7)
+     - 296.0 to 373.9 ps (9159)
+     - -1.4 to +31.8 ps (33.2; 259)
    * - clk
      - FF
-     - 200.0 ps (200.0)
-     - 182.8 to 245.9 ps (9153)
-     - +5.2 to +45.9 ps (40.7; 258)
+     - 198.8 ps (198.8)
+     - 183.8 to 231.0 ps (9159)
+     - -0.3 to +27.2 ps (27.5; 259)
    * - pclk
      - SS
-     - 170.7 ps (170.7)
-     - 163.2 to 175.9 ps (203)
-     - -7.5 to +5.2 ps (12.7; 194)
+     - 161.6 ps (161.6)
+     - 156.2 to 165.8 ps (203)
+     - -5.4 to +4.2 ps (9.6; 194)
    * - pclk
      - FF
-     - 103.4 ps (103.4)
-     - 98.3 to 107.0 ps (203)
-     - -5.1 to +3.6 ps (8.7; 194)
+     - 96.7 ps (96.7)
+     - 91.7 to 100.6 ps (203)
+     - -5.0 to +3.9 ps (8.9; 194)
 
 .. end generated: clocks
 
@@ -391,7 +389,7 @@ mean (62.5 ps):
 
 .. generated: port_skew
 
-Sign-off's port skew, func mode (run release-1.1, commit da7d072):
+Sign-off's port skew, func mode (run release-1.2, commit de7e250):
 
 .. list-table::
    :header-rows: 1
@@ -405,46 +403,46 @@ Sign-off's port skew, func mode (run release-1.1, commit da7d072):
      - Port registers
    * - clk
      - SS
-     - 48.3 ps
+     - 31.8 ps
      - 62.5 ps
-     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_/CLK``
-     - 258
+     - ``u_apb_regs/u_commit.holding_set[50]$_DFF_P_/CLK``
+     - 259
    * - clk
      - TT
-     - 46.4 ps
+     - 28.3 ps
      - 62.5 ps
-     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_/CLK``
-     - 258
+     - ``u_apb_regs/u_status/codewords[11]$_SDFFE_PP0P_/CLK``
+     - 259
    * - clk
      - FF
-     - 45.9 ps
+     - 27.2 ps
      - 62.5 ps
-     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_/CLK``
-     - 258
+     - ``u_apb_regs/u_status/codewords[11]$_SDFFE_PP0P_/CLK``
+     - 259
    * - pclk
      - SS
-     - 7.5 ps
+     - 5.4 ps
      - 500.0 ps
-     - ``u_apb_regs/irq_enable[2]$_SDFFE_PP0P_/CLK``
+     - ``u_apb_regs/taps[1]$_SDFF_PP0_/CLK``
      - 194
    * - pclk
      - TT
-     - 5.0 ps
+     - 5.1 ps
      - 500.0 ps
-     - ``u_apb_regs/taps[7]$_SDFF_PP0_/CLK``
+     - ``u_apb_regs/taps[1]$_SDFF_PP0_/CLK``
      - 194
    * - pclk
      - FF
-     - 5.1 ps
+     - 5.0 ps
      - 500.0 ps
-     - ``u_apb_regs/taps[7]$_SDFF_PP0_/CLK``
+     - ``u_apb_regs/taps[1]$_SDFF_PP0_/CLK``
      - 194
 
 .. end generated: port_skew
 
 .. generated: port_registers
 
-The five earliest and five latest port registers of clk at SS, from the mean (run release-1.1, commit da7d072, own OpenSTA reading; a clock gate's enable is not a port register):
+The five earliest and five latest port registers of clk at SS, from the mean (run release-1.2, commit de7e250, own OpenSTA reading; a clock gate's enable is not a port register):
 
 .. list-table::
    :header-rows: 1
@@ -453,46 +451,46 @@ The five earliest and five latest port registers of clk at SS, from the mean (ru
    * - Arrival
      - Register
      - Port groups
-   * - +3.3 ps
-     - ``u_scheduler/u_siso/parity_errors[2]$_SDFFE_PP0P_``
-     - decoded out
-   * - +3.6 ps
-     - ``u_scheduler/u_siso/parity_errors[1]$_SDFFE_PP0P_``
-     - decoded out
-   * - +3.6 ps
-     - ``u_scheduler/u_siso/parity_errors[0]$_SDFFE_PP0P_``
-     - decoded out
-   * - +18.6 ps
-     - ``u_bmu/error1[33]$_DFFE_PP_``
+   * - -1.4 ps
+     - ``u_bmu/u_scale_even/g_branch[8].square[2]$_DFF_P_``
      - scan in clk
-   * - +18.6 ps
-     - ``u_scheduler/u_output_fifo.entry[2][16]$_DFFE_PP_``
+   * - -1.0 ps
+     - ``u_bmu/u_predict/magnitude_even[28]$_SDFF_PP1_``
+     - scan in clk
+   * - -0.4 ps
+     - ``u_bmu/u_predict/magnitude_odd[56]$_SDFF_PP1_``
+     - scan out clk
+   * - +0.9 ps
+     - ``u_scheduler/u_siso/parity_errors[5]$_SDFFE_PP0P_``
      - decoded out
-   * - +48.1 ps
-     - ``u_input_buffer.ram_addr[1]$_DFFE_PP_``
+   * - +1.3 ps
+     - ``u_scheduler/u_siso/parity_errors[3]$_SDFFE_PP0P_``
+     - decoded out
+   * - +26.6 ps
+     - ``u_input_buffer.ram_ce[3]$_SDFF_PN0_``
      - sample in
-   * - +48.1 ps
-     - ``u_input_buffer.ram_wdata[62]$_DFFE_PP_``
+   * - +26.6 ps
+     - ``u_input_buffer.ram_addr[0]$_DFFE_PP_``
      - sample in
-   * - +48.2 ps
-     - ``u_input_buffer.ram_wdata[61]$_DFFE_PP_``
-     - sample in
-   * - +48.2 ps
-     - ``u_input_buffer.ram_wdata[54]$_DFFE_PP_``
-     - sample in
-   * - +48.2 ps
-     - ``u_input_buffer.ram_wdata[51]$_DFFE_PP_``
-     - sample in
+   * - +30.9 ps
+     - ``u_apb_regs/u_status/codewords[10]$_SDFFE_PP0P_``
+     - scan out clk
+   * - +30.9 ps
+     - ``u_apb_regs/u_status/codewords[11]$_SDFFE_PP0P_``
+     - scan in clk
+   * - +31.8 ps
+     - ``u_apb_regs/u_commit.holding_set[50]$_DFF_P_``
+     - scan out clk
 
 .. end generated: port_registers
 
-In release-1.1 the port registers of ``clk`` all arrive after the mean. The
-latest are the input buffer's SRAM write registers (``ram_ce``, ``ram_addr``,
-``ram_wdata``), which the sample inputs reach. They sit beside the SRAM pins
-at the north edge, on a leaf buffer of the register tree that is driven from
-a second-level buffer about 36 µm west and 40 µm south of it. A late capture
-register gives the sample inputs more setup time and less hold margin than a
-register at the mean (see the hold margins below).
+In release-1.2 the port registers of ``clk`` arrive from 1.4 ps before to
+31.8 ps after the mean at SS. Among the latest are the input buffer's SRAM
+write registers (``ram_ce``, ``ram_addr``, ``ram_wdata``), which the sample
+inputs reach. They sit beside the SRAM pins at the north edge, on a late leaf
+of the register tree. A late capture register gives the sample inputs more
+setup time and less hold margin than a register at the mean (see the hold
+margins below).
 
 The registers on the chip side of the port paths (the spine's flops, the
 formatter's flops and the APB bridge) must be clocked at the slice's mean
@@ -617,15 +615,15 @@ the sample or decoded ports without a register (specification, section Port
 budgets).
 
 The resets are asynchronous. Each enters a two-flop synchronizer in its own
-domain, and only the wire from the pin to the first stage is bounded (1,250
-ps, with the clock latency ignored). The top needs no synchronizer of its own
+domain, and ``presetn`` a second one in clk, and only the wire from the pin to
+each first stage is bounded (1,250 ps, with the clock latency ignored). The top needs no synchronizer of its own
 for them, but must deliver a clean level and hold each reset low for at least
 two cycles of its clock with both clocks running (*idd_slice interface*
 document, section Resets).
 
 .. generated: port_slack
 
-Worst port slacks in the functional mode with the budgets above (run release-1.1, commit da7d072, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
+Worst port slacks in the functional mode with the budgets above (run release-1.2, commit de7e250, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
 
 .. list-table::
    :header-rows: 1
@@ -637,32 +635,32 @@ Worst port slacks in the functional mode with the budgets above (run release-1.1
      - Hold FF, inputs
      - Hold FF, outputs
    * - Sample port
-     - 185.0 ps
-     - 436.7 ps
-     - 10.1 ps
-     - 146.4 ps
+     - 267.1 ps
+     - 271.0 ps
+     - 5.0 ps
+     - 135.1 ps
    * - Decoded port
-     - 259.0 ps
-     - 226.9 ps
-     - 13.0 ps
-     - 80.5 ps
+     - 303.9 ps
+     - 195.4 ps
+     - 13.9 ps
+     - 79.3 ps
    * - APB
-     - 279.3 ps
-     - 279.3 ps
-     - 12.6 ps
-     - 57.0 ps
+     - 268.5 ps
+     - 268.5 ps
+     - 11.5 ps
+     - 66.3 ps
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - 475.9 ps
-     - 427.9 ps
-     - 10.2 ps
-     - 62.6 ps
+     - 468.6 ps
+     - 446.6 ps
+     - 7.5 ps
+     - 54.0 ps
    * - ``scan_in[7]``, ``scan_out[7]``
-     - 9154.5 ps
-     - 9145.6 ps
-     - 15.7 ps
-     - 60.0 ps
+     - 9164.0 ps
+     - 9149.2 ps
+     - 10.7 ps
+     - 66.1 ps
    * - ``rst_n``, ``presetn`` to their first stage
-     - 836.1 ps, 975.0 ps
+     - 839.7 ps, 996.8 ps
      -
      -
      -
@@ -730,7 +728,7 @@ where they can. No chain mixes domains, and the clock gates' SE pins are on
 
 .. generated: scan
 
-Scan chains (run release-1.1, commit da7d072, ``scan_chains.txt``, 9,350 flops; the longest takes 1,307 shift cycles, 13.07 µs at 100 MHz):
+Scan chains (run release-1.2, commit de7e250, ``scan_chains.txt``, 9,356 flops; the longest takes 1,308 shift cycles, 13.08 µs at 100 MHz):
 
 .. list-table::
    :header-rows: 1
@@ -743,15 +741,15 @@ Scan chains (run release-1.1, commit da7d072, ``scan_chains.txt``, 9,350 flops; 
    * - 0
      - clk
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,307
+     - 1,308
    * - 1
      - clk
      - ``scan_in[1]``, ``scan_out[1]``
-     - 1,306
+     - 1,307
    * - 2
      - clk
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,307
+     - 1,308
    * - 3
      - clk
      - ``scan_in[3]``, ``scan_out[3]``
@@ -759,15 +757,15 @@ Scan chains (run release-1.1, commit da7d072, ``scan_chains.txt``, 9,350 flops; 
    * - 4
      - clk
      - ``scan_in[4]``, ``scan_out[4]``
-     - 1,307
+     - 1,308
    * - 5
      - clk
      - ``scan_in[5]``, ``scan_out[5]``
-     - 1,306
+     - 1,307
    * - 6
      - clk
      - ``scan_in[6]``, ``scan_out[6]``
-     - 1,307
+     - 1,308
    * - 7
      - pclk
      - ``scan_in[7]``, ``scan_out[7]``
@@ -815,7 +813,7 @@ little below that rate (specification, section Throughput).
 
 .. generated: power
 
-Power at TT on the workload (run release-1.1, commit da7d072, sign-off ``power``; the workload took 54.5 µs and 1,712 nJ):
+Power at TT on the workload (run release-1.2, commit de7e250, sign-off ``power``; the workload took 54.5 µs and 1,705 nJ):
 
 .. list-table::
    :header-rows: 1
@@ -825,13 +823,13 @@ Power at TT on the workload (run release-1.1, commit da7d072, sign-off ``power``
      - One slice
      - Eight slices
    * - Total
-     - 31.38 mW
-     - 251.1 mW
+     - 31.27 mW
+     - 250.1 mW
    * - Internal
-     - 14.34 mW
-     - 114.7 mW
+     - 14.22 mW
+     - 113.7 mW
    * - Switching
-     - 7.16 mW
+     - 7.17 mW
      - 57.3 mW
    * - Leakage
      - 0.89 mW
@@ -840,19 +838,19 @@ Power at TT on the workload (run release-1.1, commit da7d072, sign-off ``power``
      - 9.00 mW
      - 72.0 mW
    * - Clock network
-     - 5.27 mW
-     - 42.2 mW
+     - 5.13 mW
+     - 41.1 mW
    * - Sequential
-     - 6.46 mW
-     - 51.7 mW
+     - 6.49 mW
+     - 51.9 mW
    * - Combinational
-     - 8.71 mW
+     - 8.70 mW
      - 69.6 mW
    * - SRAM macros, estimate
      - 10.94 mW
      - 87.5 mW
 
-Of the 90,558 standard cells in the final netlist, 0 are SLVT (0.0%), 90,450 LVT and 108 RVT (run release-1.1, commit da7d072, ``idd_slice.v``).
+Of the 90,380 standard cells in the final netlist, 0 are SLVT (0.0%), 90,273 LVT and 107 RVT (run release-1.2, commit de7e250, ``idd_slice.v``).
 
 .. end generated: power
 
@@ -878,7 +876,7 @@ on the synthesized and final netlists:
 
 .. generated: latency
 
-Latency of each codeword in cycles, workload run (run release-1.1, commit da7d072, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
+Latency of each codeword in cycles, workload run (run release-1.2, commit de7e250, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1001,7 @@ table below covers the functional models:
 
 .. generated: model_check
 
-Largest difference between model and flat timing, in ps (run release-1.1, commit da7d072, ``make views-check``):
+Largest difference between model and flat timing, in ps (run release-1.2, commit de7e250, ``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -1014,8 +1012,8 @@ Largest difference between model and flat timing, in ps (run release-1.1, commit
      - SS
      - FF
    * - Setup
-     - 182 / 182
-     - 0.000
+     - 184 / 184
+     - 0.001
      - 0.000
    * - Hold
      - 178 / 178
@@ -1032,7 +1030,7 @@ Largest difference between model and flat timing, in ps (run release-1.1, commit
 
 .. end generated: model_check
 
-The shift models of run release-1.1 matched flat shift-mode timing on all
+The shift models of run release-1.2 matched flat shift-mode timing on all
 221 items at SS and at FF, every arc within 0.001 ps (``make views-check``),
 and their ``scan_in`` and ``scan_out`` arcs equal those of the functional
 models (*Hand-off views and their checks*, section Results).
@@ -1042,7 +1040,7 @@ insertion delay. By port group:
 
 .. generated: model_arcs
 
-Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-1.1, commit da7d072, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
+Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-1.2, commit de7e250, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
 
 .. list-table::
    :header-rows: 1
@@ -1052,20 +1050,20 @@ Model arcs by port group in ps: largest setup / largest hold / clock to output, 
      - SS
      - FF
    * - Sample port
-     - 135.6 / 195.8 / 561.2 to 571.0
-     - 30.2 / 153.7 / 369.6 to 371.0
+     - 57.1 / 244.7 / 715.6 to 727.7
+     - 6.2 / 161.2 / 444.6 to 455.5
    * - Decoded port
-     - 12.5 / 240.3 / 598.6 to 723.6
-     - -22.2 / 161.3 / 340.5 to 453.1
+     - -27.2 / 245.8 / 588.7 to 752.4
+     - -38.4 / 159.6 / 348.3 to 442.8
    * - APB
-     - 333.3 / 112.6 / 287.0 to 478.1
-     - 156.1 / 75.1 / 166.3 to 264.2
+     - 449.0 / 108.5 / 292.9 to 481.1
+     - 221.5 / 71.5 / 169.5 to 266.1
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - -150.5 / 217.4 / 452.5 to 579.4
-     - -120.3 / 156.2 / 274.7 to 368.5
+     - -136.7 / 243.3 / 435.7 to 560.4
+     - -116.1 / 159.8 / 264.1 to 338.9
    * - ``scan_in[7]``, ``scan_out[7]``
-     - -65.5 / 103.6 / 305.3 to 308.8
-     - -47.5 / 70.3 / 172.9 to 173.1
+     - -65.2 / 105.2 / 292.9 to 296.5
+     - -45.3 / 69.2 / 168.4 to 169.0
 
 .. end generated: model_arcs
 

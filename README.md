@@ -10,136 +10,114 @@ register file and full scan.
 
 ![Routed layout of idd_slice](runs/routed.png)
 
-The picture is the routed layout of release 1.1 (die 213.03 x 133.11 µm),
+The picture is the routed layout of release 1.2 (die 213.03 x 133.11 µm),
 drawn from its final DEF by `make picture-routed`. The six SRAMs (dark grey)
 stand in a band along the north edge, and the cells below and between them
 are coloured by unit: BMU green, SOVA blue, SISO orange, scheduler and output
 FIFO purple, register file cyan, input buffer red and other logic grey, with
 fill, decap and tap cells in light grey. The APB and scan pins on the west
 edge and the pins of both wide buses on the south edge are drawn as ticks
-outside the die. `runs/placed.png` shows the placement by unit with the port
-registers in black.
+outside the die. `runs/placed.png` shows an earlier placement by unit with
+the port registers in black.
 
 ## Targets
 
-The figures come from run release-1.1, the release run of commit da7d072
-(Release 1.1 below).
+The figures come from run release-1.2, the release run of commit
+de7e250 (Release 1.2 below), on sign-off's own extraction.
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, uncertainty 40 ps (setup) and 8 ps (hold) | setup WNS +25.0 ps (SS), hold WNS +18.0 ps (SS) and +8.5 ps (FF), both modes, extracted | release-1.1 | met |
-| APB clock | 10 ns, uncertainty 200 ps (setup) | inside the slack check above | release-1.1 | met |
-| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 48.3 ps of 62.5 | release-1.1 | met |
-| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-1.1 (`bench`, `gatesim`) | met |
-| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-1.1 | met |
-| Starting utilization | 53% of the rows outside SRAMs and halos | 53.4% at the floorplan, 55.3% after placement repair (`make check-final`) | release-1.1 | met |
-| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-1.1 | met |
-| SLVT share | at most 32% of cells | 0.0% of 90,558 cells | release-1.1 | met |
-| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.66% (4.64 mV), VSS 0.82% (5.75 mV) at 31.38 mW on the workload | release-1.1 | met (SRAM power is an estimate) |
-| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 28.6 ps | release-1.1 | met |
-| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,451 at synthesis, 90,558 placed and routed | release-1.1 | met against the corrected plan; 1.8 times the requirements' estimate |
-| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on 62 of 308 windows; metal trace clean | release-1.1 | met, with the limits below |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the locked limits compared | release-1.1 | met |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, uncertainty 40 ps (setup) and 8 ps (hold) | setup WNS +26.6 ps (SS); hold WNS +23.5 ps (SS) and +5.1 ps (FF) in the functional mode | release-1.2 | met |
+| Shift mode, both clocks at 10 ns | setup and hold at SS and FF | setup WNS +839.7 ps (SS); hold WNS +23.5 ps (SS) and +6.3 ps (FF), with `scan_en` free so that every register is clocked | release-1.2 | met |
+| APB clock | 10 ns, uncertainty 200 ps (setup) | inside the slack check above | release-1.2 | met |
+| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 31.8 ps of 62.5 | release-1.2 | met |
+| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-1.2 (`bench`, `gatesim`) | met |
+| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-1.2 | met |
+| Starting utilization | 53% of the rows outside SRAMs and halos | 53.3% at the floorplan, 55.2% after placement repair (`make check-final`) | release-1.2 | met |
+| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-1.2 | met |
+| SLVT share | at most 32% of cells | 0.0% of 90,380 cells | release-1.2 | met |
+| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.70% (4.91 mV), VSS 0.82% (5.77 mV) at 31.27 mW on the workload | release-1.2 | met (SRAM power is an estimate) |
+| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 24.0 ps | release-1.2 | met |
+| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,361 at synthesis, 90,380 placed and routed | release-1.2 | met against the corrected plan; 1.8 times the requirements' estimate |
+| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on the sampled windows; metal trace clean | release-1.2 | met, with the limits below |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the locked limits compared | release-1.2 | met |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit da7d072. Its run, release-1.1 (`runs/release-1.1.rst`),
-was one command on a fresh clone of that commit, with an empty build folder
-and an empty home folder:
+Release 1.2 is commit de7e250. It mends two reset faults of release
+1.1's RTL and times the shift mode in full:
 
-    make signoff SIGNOFF_FLAGS=--release
+- At a power-on whose compute reset ends before the register-file reset has
+  acted, the clk side could take a commit request that the APB side had
+  powered up with and open the sample port with an unreset coefficient set.
+  The clk side now takes no request until it has seen the register-file
+  reset act and end (specification, Power-on).
+- `smp_ready` and `dec_valid` were still 1 at the first edge at which the
+  compute reset acts. Both are now gated with the synchronized reset.
+- The shift constraints held `scan_en` at 1, which makes OpenSTA pass no
+  rising edge through the clock gates, so every register behind a gate went
+  untimed in the shift mode. `scan_en` is now free and timed against both
+  clocks, with the functional ports held. `make check-modes` and `make
+  check-modes-final` require every register to be clocked and every endpoint
+  constrained in both modes.
+- The reset crossings of the sign-off configuration say that each reset acts
+  synchronously through its two-flop synchronizer.
 
-It built the layout from RTL to GDS, wrote the hand-off views, gave
-**SIGNOFF PASS** for `idd_slice` with the release bars (28 checks passed,
-`lock` not applicable because no copy of the locked limits lay beside the
-clone) and passed every own check, and make ended with exit status 0 after
-4 h 29 min on 8 threads. A second `signoff run signoff/idd_slice.toml
---release` on the same layout, with the locked limits beside the checkout,
-gave **SIGNOFF PASS** with 29 checks passed. Its `record` check found every
-figure equal to `runs/signoff.csv`, which had been written from trial run
-hold-1, so the release run built hold-1's layout again from nothing. The
-figures in this README come from release-1.1.
+The RTL changed, so release 1.2 is a new layout from RTL to GDS, not an ECO
+on release 1.1's database (`runs/release-1.2.rst` gives the reasons). The
+layout was built by `make finish` on a fresh clone of a8d097e with an empty
+build folder, in 1 h 9 min on 8 threads. The later commits change no input of
+any flow stage, so in the same clone `make signoff SIGNOFF_FLAGS=--release`
+at de7e250 kept every stage, wrote the views, ran the sign-off command
+with the release bars and then the own checks. It gave **SIGNOFF PASS** for
+`idd_slice` with the release bars (29 checks passed, `lock` and `record`
+included), every own check passed, and make ended with exit status 0 after
+36 min. A first release run at ec4a6da had given SIGNOFF PASS as well, but
+two own checks had failed on the new netlist (three masters missing from the
+scan check's lists, and `presetn`'s new arcs against `clk` missed by the flat
+search of the model check); de7e250 mends both checks.
 
-Release 1.1 keeps the RTL of commit 67d86c2 and the outline, pins and pin
-order of release 1.0. It changes the flow, the views and the documents:
+Against release 1.1, on sign-off's extraction:
 
-- The scan chains are stitched again once the clock tree exists, so that
-  consecutive flops share a clock leaf where they can, and every flop fed
-  straight from a flop on another leaf gets 8 ps more hold uncertainty while
-  the flow repairs (`flow/README.rst`, Scan chains and Clock tree).
-- `make views` writes timing models of the shift mode at SS and FF as well,
-  and `make views-check` compares them with flat shift-mode timing.
-- `make -n signoff` is a dry run, the routed picture draws the floorplan, and
-  `flow/README.rst` says what the flow's own IR figure assumes.
-
-Against release-1.0, on sign-off's own extraction:
-
-| Figure | release-1.0 | release-1.1 |
+| Figure | release-1.1 | release-1.2 |
 |---|---|---|
-| Hold WNS, SS / FF (both modes) | +0.3 / +1.7 ps | +18.0 / +8.5 ps |
-| Endpoints below +10 ps of hold, SS / FF | 3 / 212 | 0 / 5 |
-| Setup WNS, SS (func) | +27.8 ps | +25.0 ps |
-| Hold buffers (tree and global route), cells swapped by the ECO | 3,803, 190 | 3,586, 90 |
-| Scan wirelength (cell to cell) | 16,579 µm | 25,009 µm |
-| Port skew, clk, SS (at most 62.5 ps) | 47.4 ps | 48.3 ps |
-| Worst clock pin slew, TT (at most 60 ps) | 25.8 ps | 28.6 ps |
-| DRC, routing violations | 0, 0 | 0, 0 |
-| Cells, cell area | 90,743, 12,330 µm² | 90,558, 12,321 µm² |
-| Detailed route | 1 h 32 min | 2 h 1 min, beside other jobs |
+| Setup WNS, SS (func) | +25.0 ps | +26.6 ps |
+| Hold WNS, SS / FF (func) | +18.0 / +8.5 ps | +23.5 / +5.1 ps |
+| Hold WNS, SS / FF (shift) | +18.0 / +8.5 ps, gated registers untimed | +23.5 / +6.3 ps |
+| Endpoints below +10 ps of hold, FF (func) | 5 | 33 |
+| Port skew, clk, SS (at most 62.5 ps) | 48.3 ps | 31.8 ps |
+| Worst clock pin slew, TT (at most 60 ps) | 28.6 ps | 24.0 ps |
+| Cells placed, cell area | 90,558, 12,321 µm² | 90,380, 12,299 µm² |
+| Detailed route | 2 h 1 min, beside other jobs | 41 min, idle machine |
 
-The release's hold target, +10 ps at every endpoint at SS and FF, is met at
-SS and missed at FF by five endpoints, the worst at +8.5 ps. Four are
-register links through one inverter (two in the SISO's delay line, two in
-the BMU), which the extra margin does not cover, and one is a direct scan
-link. Three attempts at the cause are in the flow or recorded: the stitch
-along the tree, the link margin (both in the flow) and a buffer ECO on the
-routed database that did not converge (`runs/hold-1.rst`). Two studies
-followed (`runs/hold-2.rst`). The margin on links through one cell as well
-cleared these links at global route but cost 10 ps of setup there, and a
-buffer ECO that followed the tool notes' recipe, with guides for every net,
-swept the block in its first pass as the earlier one had. The target stays
-open with its best figure and cause. The requirements' hold target (0 ps
-with 8 ps of uncertainty) is met with room at both corners.
+The project's own hold target for the row, +10 ps at every endpoint at SS
+and FF, is met at SS and missed at FF by 33 endpoints in the functional mode,
+the worst at +5.1 ps, and by 7 in the shift mode. 26 of the 33 are port
+paths from `smp_*` into the input buffer, 24 of them into its SRAM write
+registers, whose clock leaf at FF arrives 54 ps after the register that the
+budgets count from. Three come from `scan_in` into a chain's first flop, and
+four are register links into the scheduler's `write_bits`. No fix was tried
+in this release. The requirements' hold target is met at both corners.
 
-## Release 1.0
+## Earlier releases
 
-Release 1.0 is commit 0f9266a. Its run, release-1.0 (`runs/release-1.0.rst`),
-was made on a fresh clone of that commit with an empty build folder:
+Release 1.1 (commit da7d072, `runs/release-1.1.rst`) kept release 1.0's RTL
+and changed the flow: the scan chains are stitched again along the clock
+tree, and flops fed straight from a flop on another leaf get more hold
+uncertainty while the flow repairs. Its release run gave SIGNOFF PASS with
+the release bars, with setup +25.0 ps and hold +18.0 ps (SS) and +8.5 ps (FF).
+Its shift-mode timing held `scan_en` at 1 and so left the gated registers
+untimed, and its RTL has the two reset faults mended in release 1.2.
 
-- `make signoff SIGNOFF_FLAGS="--release --record"` built the layout from RTL
-  to GDS, wrote the hand-off views and ran the project's own checks, which all
-  passed. Its sign-off step stopped at once, because the sign-off command
-  refuses `--record` together with `--release`.
-- `signoff run signoff/idd_slice.toml --release` on the same checkout and build
-  folder then gave **SIGNOFF PASS** for `idd_slice` with the release bars: 29 checks
-  passed and 5 not applicable (frozen, antenna, rebuilt, levels, faults).
-- `make -o finish signoff SIGNOFF_FLAGS=--release` in the same clone, which
-  keeps the flow's stages as built above, then ran the views, the sign-off
-  command with the release bars and the own checks in one make: SIGNOFF PASS
-  (29 checks), every own check passed, exit status 0.
-- `signoff run signoff/idd_slice.toml --record` on a second clone of 0f9266a,
-  with a copy of the layout, wrote `runs/signoff.csv` (SIGNOFF PASS; the file equals the one committed
-  before byte for byte).
-
-Run repro-1.0 (`runs/repro-1.0.rst`) then made the release run in one
-command: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit
-0202b6e with an empty build folder built the layout and the views, gave
-**SIGNOFF PASS** with the release bars (29 checks) and passed every own check,
-and ended with exit status 0. Its layout, views and sign-off figures equal release-1.0's
-(the GDS and SPEFs apart from their date stamps).
-
-Release 1.0's figures are in its run record and in the comparison above;
-repro-1.0 gave the same. Its layout is byte-identical to that of the earlier
-run release-3. Commit 0202b6e changes no input of release 1.0's layout; it corrects the
-Makefile's advice on the flags and dates a kept stage's results at one
-instant. Release 1.0 is rebuilt from that commit in one command, as run
-repro-1.0 did (about 3 h 45 min on 8 threads):
+Release 1.0 is commit 0f9266a (`runs/release-1.0.rst`). It is rebuilt from
+commit 0202b6e in one command, as run repro-1.0 did (about 3 h 45 min on 8
+threads, `runs/repro-1.0.rst`):
 
     git checkout 0202b6e
     make signoff SIGNOFF_FLAGS=--release
 
-Later commits change the flow (release 1.1 above), so they no longer build
-release 1.0's layout.
+Later commits change the flow or the RTL, so they no longer build the layout
+of an earlier release.
 
 ## What is closed and what is open
 
@@ -147,59 +125,61 @@ Closed:
 - All six units and the top are in the RTL at full size. The self-checking
   testbench decodes every codeword bit exact against the reference model.
   Sign-off's `bench`, `gatesim` (every run on both netlists), `coverage`
-  (100% of lines and branches) and `mutants` (30 of 30 over all modules, 19 of
-  20 in control logic) pass. The control survivor is proved equivalent by
-  k-induction (`tests/formal`), which the sign-off command itself cannot decide.
-- Release 1.1 passes every sign-off check in both modes at SS, TT and FF on
+  (100% of lines and branches) and `mutants` pass. The control survivor is
+  proved equivalent by k-induction (`tests/formal`), which the sign-off command
+  itself cannot decide.
+- Release 1.2 passes every sign-off check in both modes at SS, TT and FF on
   its own extraction, with the release bars, and the project's own checks:
   the scan shift through all eight chains on the project's cell models
   (`tests/scan`), the four-state reset check, the floorplan, pin and SLVT
-  checks, the bench's latency runs and the hand-off views' checks
-  (`make views-check`), for the functional and the shift models.
+  checks, the clocked-register check of both modes, the bench's latency runs
+  and the hand-off views' checks (`make views-check`), for the functional and
+  the shift models.
+- Both reset faults of release 1.1 are mended at their cause, each with a
+  bench test that fails on release 1.1's RTL (`runs/release-1.2.rst`).
 - The hand-off views (`make views`) and the integration notes
-  (`doc/integration.rst`), whose tables are written from release-1.1's build
+  (`doc/integration.rst`), whose tables are written from release-1.2's build
   folder by `make notes`.
-- The hold ECO is a scripted stage of the final report, the `scan_en` net is a
-  tree by location, the port registers are held together after the tree, and
-  the outline is fixed.
 
 Open:
 - Hold margin for the row of eight. The flow keeps a hold margin of 10 ps
   inside the block for the row, because flat timing across the row can read
-  hold worse than the block alone. In release 1.0 the flow's ECO left 206
-  endpoints below it, 184 of them links from one flop straight into the next
-  on another clock leaf (`runs/release-1.0.rst`, Hold margin), and sign-off
-  counted 212 at FF. Release 1.1 leaves five on sign-off's extraction,
-  all at FF, the worst at +8.5 ps: four register links through one inverter
-  and one direct scan link (`runs/release-1.1.rst`). The target stays open
-  after the attempts listed in Release 1.1 above.
-- Port skew is 48.3 ps of 62.5. It is set by the input buffer's SRAM write
-  registers, which sit beside the SRAM pins on a late leaf of the register
-  tree; every clk port register is clocked after the mean
-  (`runs/release-1.0.rst`, Port skew).
-- DRC ran on 62 of the die's 308 windows, as sign-off samples them, and 24,930
-  markers in 17 stock-block rules are not judged. ASAP7 has no LVS deck, so LVS
-  is a metal trace to the cells' pins. SRAM timing and power rest on
-  typical-only fakeram views and are estimates.
+  hold worse than the block alone. Release 1.2 leaves 33 endpoints below it
+  on sign-off's extraction, all at FF, the worst at +5.1 ps. 24 are port
+  paths into the input buffer's SRAM write registers, which sit on a late
+  leaf. Release 1.1 left five, after the three attempts in its record
+  (`runs/hold-1.rst`, `runs/hold-2.rst`).
+- Mutant 24 of sign-off's draw (the commit check's request term stuck at 1)
+  is caught only by the extra bench run of `preset_commit` with clk at 10.1
+  ns. At 800 MHz the guard on commit requests closes them before the
+  register-file reset can drop one, so the design's own twelve runs cannot
+  reach that check; at a release they catch 29 of 30.
+- The four-state check cannot see the power-on fault of release 1.1, because
+  an unknown `if` condition takes its `else` branch in Icarus
+  (`tests/fourstate/README.rst`). The bench's `power_on` runs from all ones
+  and random starts cover it.
+- DRC ran on the windows that sign-off samples, and 24,464 markers in
+  stock-block rules are not judged. ASAP7 has no LVS deck, so LVS is a metal
+  trace to the cells' pins. SRAM timing and power rest on typical-only
+  fakeram views and are estimates.
 - The scan shift check shifts only: no capture cycle and one phase between the
-  two clocks. Release 1.0's views have timing models of the functional mode
-  only; release 1.1 adds those of the shift mode.
+  two clocks. No capture mode has constraints.
 - The scan shift check names every master of the netlist in its model or stub
-  lists, so a new master stops it until it is listed. This was seen in
-  release-3 and in hold-1, where the swap ECO brought in three RVT logic
-  masters, now listed.
-- The `final_reliability` run (codeword cw11) is an extra bench of the
-  sign-off configuration: it counts for sign-off's `coverage` and `mutants`
-  but not at a release, and sign-off's `bench` and `gatesim` do not run it.
-  The project's `make latency` runs it with the other twelve (13 passed in
-  release-1.1).
+  lists, so a new master stops it until it is listed.
+- `final_reliability`, the two all-ones `power_on` runs and the slow-clock
+  `preset_commit` run are extra bench runs of the sign-off configuration:
+  they count for sign-off's `coverage` and `mutants` but not at a release,
+  and sign-off's `bench` and `gatesim` do not run them. `make latency` runs
+  them with the other twelve, and the random-start `power_on` runs as well.
+- No flat timing of the row of eight was run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 67d86c2. Its last change stops registering bit 7
-of the extrinsic write word, which is always 0, after sign-off's `rtl` check
-found that synthesis had made those register bits constants (run release-1).
-A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit a8d097e, which mends the two reset faults found in
+release 1.1 (a power-on that opened the sample port with an unreset
+coefficient set, and the ports at the first acting edge of the compute reset),
+each shown by a bench test that fails on the RTL before it. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Running
 
@@ -210,8 +190,8 @@ The test command that CI runs is:
 It runs two groups side by side: the model's tests, the unit benches, the
 four-state reset check, the proof of the packer-start mutant and the sign-off
 tool's function group (`lock`, `design`, `bench`, `coverage`, `mutants`) in one, and the flow through
-placement, the early sign-off run on the placed database and the floorplan
-check in the other. Other targets:
+placement, the early sign-off run on the placed database, the floorplan
+check and the clocked-register check of both modes in the other. Other targets:
 
 | Target | Result |
 |---|---|
@@ -227,8 +207,9 @@ check in the other. Other targets:
 | `make views-check` | the models against flat timing and the LEF against the layout, each with its self-test |
 | `make picture-routed` | `runs/routed.png` from the final layout |
 | `make notes NOTES_RUN=NAME` | the generated tables of `doc/integration.rst` from a build folder's sign-off report, views and views' check (`doc/figures`) |
-| `make signoff` | views, the sign-off command and the project's own checks (outside CI, about 4 h from an empty build folder); `SIGNOFF_FLAGS=--release` makes it the release run; `runs/signoff.csv` is written by a separate `signoff run signoff/idd_slice.toml --record` |
-| `make scan-shift`, `make check-final`, `make latency` | the project's own checks on the final layout |
+| `make signoff` | views, the sign-off command and the project's own checks (outside CI, 2 to 4.5 h from an empty build folder, by machine); `SIGNOFF_FLAGS=--release` makes it the release run; `runs/signoff.csv` is written by a separate `signoff run signoff/idd_slice.toml --record` |
+| `make check-modes` | every register clocked and every endpoint constrained in both modes, on the placed database, with its self-test |
+| `make scan-shift`, `make check-final`, `make check-modes-final`, `make latency` | the project's own checks on the final layout |
 
 `make signoff` reruns only the flow stages whose inputs changed in content
 (`flow/README.rst`, Running). `FLOW_THREADS` sets the flow's thread count (8),
