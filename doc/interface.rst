@@ -573,11 +573,11 @@ Where requests meet
        and each side raises a new handshake request only after it has seen
        the acknowledge low, so both handshakes stay consistent. When both
        have been asserted, the staging registers hold their defaults after
-       both have ended. If ``presetn`` fell before ``rst_n`` rose, as at
-       power-on, NEED_COMMIT is then 1 and ``apb_irq`` rises. Otherwise a
-       commit that was pending may have been taken by the clk side after its
-       own reset, as in the row ``rst_n`` during a pending commit, and
-       NEED_COMMIT is then 0. Either outcome can occur.
+       both have ended. If ``presetn`` fell at least two clk cycles before
+       ``rst_n`` rose, as at power-on, NEED_COMMIT is then 1 and ``apb_irq``
+       rises. Otherwise a commit that was pending may have been taken by the
+       clk side after its own reset, as in the row ``rst_n`` during a pending
+       commit, and NEED_COMMIT is then 0. Either outcome can occur.
    * - NEED_COMMIT across a register-file reset
      - The level is kept on the clk side. STATUS.NEED_COMMIT and
        IRQ_STATUS.NEED_COMMIT show it again as soon as the reset ends, and

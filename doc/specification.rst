@@ -799,12 +799,12 @@ Until the register-file reset has acted, the request and staging flops of the
 APB side hold power-up values. At power-on the compute reset can end 30 ns
 before that reset acts, so the clk side must not trust the request on the
 strength of its own reset. Two more two-flop synchronizers in clk watch the
-``presetn`` port and the synchronized register-file reset. While ``presetn``
-is seen low, requests are closed. They open only after the register-file
-reset has been seen to act and then to end. The port is watched directly,
-because a pclk flop may itself hold a power-up value until that reset acts.
-A compute reset alone leaves the requests open, so a commit pending across it
-is still taken.
+``presetn`` port and the synchronized register-file reset. Requests close at
+the clk edge after ``presetn`` is seen low, and they open only after the
+register-file reset has been seen to act and then to end. The port is watched
+directly, because a pclk flop may itself hold a power-up value until that
+reset acts. A compute reset alone leaves the requests open, so a commit
+pending across it is still taken.
 
 The ports close with the reset's first acting edge. ``smp_ready`` and
 ``dec_valid`` are each gated with the synchronized compute reset, since the
