@@ -6,7 +6,10 @@ The plan of the slice was reviewed before any design work, against the
 requirements alone, by reviewers who had no part in writing it. Each finding
 is a concrete case worked through the plan that fails, and the design adopts
 all fixes. DR-1 to DR-10 come from the first review. A second review of the
-corrected plan found DR-11 to DR-14.
+corrected plan found DR-11 to DR-14. A third review, of the clocks, resets,
+coefficient commit and status crossing after the power-on guard on commit
+requests was added, found DR-15 to DR-20. It read the requirements, the
+specification and the interface document only.
 
 The last column names the test or check that covers each case. It records
 coverage, not results. Testbench runs are given by their plusargs.
@@ -162,6 +165,78 @@ coverage, not results. Testbench runs are given by their plusargs.
        codeword with one framing error and starts a new codeword with its
        beat.
      - ``+test=framing``
+   * - DR-15
+     - The specification said that commit requests open once the
+       register-file reset has been seen to act and end, without saying
+       when the act counts. At power-on the guard's two synchronizers can
+       power up showing that reset active and then ended. A guard that
+       counted those values opened within three clk edges, took the
+       power-up request and staging set after a two-cycle ``rst_n``, and
+       made it active about 11 ns after power-on, before the register-file
+       reset first acted.
+     - critical
+     - The act counts only once the ``presetn`` port has been seen high, and
+       the record is cleared while the port is seen low, as the RTL already
+       did. The specification now states that order (Power-on).
+     - ``idd_apb_commit_power_tb`` (1,000 power-ups from random flop values
+       and pclk phases, with a self-test on a guard that counts an early
+       act), ``+test=power_on`` from all ones and four random starts
+   * - DR-16
+     - A two-cycle ``rst_n`` pulse drops a status request that may already
+       sit in the pclk synchronizer. If the clk side then loaded a new
+       snapshot while the pclk side captured the old request, the status
+       copies took a mix of two snapshots. The RTL waits 31 clk cycles
+       after a compute reset before the next snapshot, which covers three
+       pclk cycles, but the interface let pclk stop at any time between
+       accesses, and a stopped pclk stretches those cycles without limit.
+     - major
+     - The interface forbids stopping pclk while ``rst_n`` is low and for
+       four pclk cycles after it falls, and the specification gives the
+       31-cycle wait and the condition it needs (Crossings). The RTL was not
+       changed.
+     - Not covered by a test. No bench stops pclk.
+   * - DR-17
+     - A power-on with ``presetn`` released first, ``rst_n`` held for 2 µs
+       and a COMMIT written at 500 ns takes the set after the compute reset,
+       so NEED_COMMIT falls. The interface said that NEED_COMMIT is 1 after
+       both resets of a power-on, and its row on both resets did not name
+       this case. Two other rows tied their outcome to states that software
+       cannot see.
+     - minor
+     - The interface names a COMMIT written after ``presetn`` has ended as
+       the exception, the row ``rst_n`` during a pending commit tells
+       software to read NEED_COMMIT once COMMIT_PENDING is 0, and the row on
+       NEED_COMMIT across a register-file reset raises ``apb_irq`` only while
+       NEED_COMMIT is 1.
+     - ``+test=need_commit`` (NEED_COMMIT across a register-file reset,
+       both resets overlapping). No run writes a COMMIT during a long
+       ``rst_n``, or applies ``rst_n`` during a pending commit.
+   * - DR-18
+     - A reset input that changes close to a clock edge can take one edge
+       more through its synchronizer. The interface gave the third edge
+       after the fall and the second after the rise as exact.
+     - minor
+     - The interface gives the third or fourth edge, and the second or
+       third, and counts transfers at the first two or three edges.
+     - Not covered by a test. The benches model no metastability.
+   * - DR-19
+     - ``apb_irq`` is a pclk register, so it cannot rise while pclk is
+       stopped, and software that gates pclk while it waits for the
+       interrupt is never woken.
+     - minor
+     - The interface and the integration notes say that pclk must run while
+       software waits for ``apb_irq``.
+     - Not covered by a test (a rule for the top).
+   * - DR-20
+     - A scan shift leaves arbitrary values in the staging set, the request
+       flops and the guard. A functional start with ``rst_n`` alone keeps
+       the APB side, so the clk side can take a shifted-in request and open
+       the sample port without a commit.
+     - minor
+     - The specification and the integration notes require both resets, as
+       at power-on, after a shift and before functional use.
+     - Not covered by a test. The scan shift check does not leave the shift
+       mode into a functional run.
 
 The reviews also worked through the following and found them sound: the QPP
 interleaver (a permutation that keeps the parity of j and steps by adders
@@ -169,4 +244,8 @@ only), the clip of 170 against 10-bit modular compares, the extrinsic SRAM
 slots and the update in place, the framing errors, the word and beat counts,
 the 9-bit parity count, the north SRAM band, the pin counts per edge, the
 SRAM and port timing budgets, the one-cycle ACS loop with parallel-prefix
-arithmetic, and the SLVT cap.
+arithmetic, and the SLVT cap. The third review found sound the bounds of 20
+pclk cycles on COMMIT_PENDING and on the status registers and of 4 on
+NEED_COMMIT, the three-cycle check against a register-file reset, the
+two-cycle margin of ``presetn`` before ``rst_n`` rises, each phase of the
+commit handshake against each reset alone, and the absence of a deadlock.

@@ -619,7 +619,9 @@ domain, and ``presetn`` a second one in clk, and only the wire from the pin to
 each first stage is bounded (1,250 ps, with the clock latency ignored). The top needs no synchronizer of its own
 for them, but must deliver a clean level and hold each reset low for at least
 two cycles of its clock with both clocks running (*idd_slice interface*
-document, section Resets).
+document, section Resets). pclk must also run for at least four pclk cycles
+after ``rst_n`` falls, and while software waits for ``apb_irq``, which changes
+only on pclk edges.
 
 .. generated: port_slack
 
@@ -796,6 +798,10 @@ all eight chains can shift at once. During the shift the top must hold:
 * the tester's own delay on ``scan_in`` and on ``scan_out`` within 4,000 ps
   each, counted from the mean register arrival of the chain's clock (see Port
   timing).
+
+After a shift and before functional use, both resets are asserted as at
+power-on, with ``presetn`` falling at least two clk cycles before ``rst_n``
+rises, because the chains leave arbitrary values in the commit handshake.
 
 In the functional mode ``scan_en`` must be 0. The last flop of each chain
 still drives its ``scan_out``, which is timed with the sample port's budget.

@@ -449,8 +449,11 @@ each snapshot and ORs the events into IRQ_STATUS.DONE and IRQ_STATUS.FRAMING.
 A change on the clk side shows in the registers within 20 pclk cycles, or
 within 20 pclk cycles of the end of a reset that acts in that time.
 
-pclk may stop between APB accesses. Decoding goes on, and the registers catch
-up within 20 pclk cycles of its restart.
+pclk may stop between APB accesses, but not while ``rst_n`` is low or
+within four pclk cycles after it falls. A status request that the compute
+reset withdraws must be captured or seen low on the pclk side before the clk
+side loads the next snapshot. Decoding goes on while pclk is stopped, and the
+registers catch up within 20 pclk cycles of its restart.
 
 NEED_COMMIT does not travel with the snapshot. It is a clk-side level with a
 two-flop synchronizer of its own, and it shows in STATUS and IRQ_STATUS
@@ -462,8 +465,9 @@ Interrupt
 ``apb_irq`` is the OR of the bits of IRQ_STATUS & IRQ_ENABLE, registered in
 pclk, so it follows them one pclk cycle later. It falls at the first pclk
 edge at which the register-file reset acts and stays 0 until the reset has
-ended. Because IRQ_ENABLE resets to 0x1, the
-NEED_COMMIT interrupt is enabled from reset.
+ended. Because IRQ_ENABLE resets to 0x1, the NEED_COMMIT interrupt is
+enabled from reset. ``apb_irq`` changes only on pclk edges, so pclk must run
+while software waits for the interrupt.
 
 
 Resets
@@ -471,14 +475,18 @@ Resets
 
 Each reset passes a two-flop synchronizer, so it acts from the third rising
 edge of its clock after the reset input falls up to the second rising edge
-after it rises. A reset input must stay low for at least two cycles of its
-clock, and both clocks must run during reset. At power-on the port outputs
+after it rises. An input that changes close to an edge can take one edge
+more, so the reset then acts from the fourth edge, or up to the third. A
+reset input must stay low for at least two cycles of its clock, and both
+clocks must run during reset. At power-on the port outputs
 hold their flops' power-up values until the reset acts, so a source must not
 offer a beat, and a sink must not take a decoded beat, before the third rising
 ``clk`` edge. From that edge on ``smp_ready`` and ``dec_valid`` are 0 until
 the reset has ended. Whatever the APB side powered up with, NEED_COMMIT is 1
 after both resets of a power-on have ended, and the sample port stays closed
-until software commits a set.
+until software commits a set. A COMMIT written after ``presetn`` has ended
+and while ``rst_n`` still acts is the one exception (see the row APB access
+while the compute reset acts).
 
 .. list-table::
    :header-rows: 1
@@ -510,10 +518,11 @@ waits until the reset ends. A beat offered in the first clk cycle after
 follows the reset, ``smp_ready`` is already 1 when COMMIT_PENDING falls, so a
 beat offered in the first cycle after that is taken at once.
 
-Beats transferred at the first two edges after ``rst_n`` falls are taken
-normally and are lost with the aborted codeword. Accesses that complete at
-the first two edges after ``presetn`` falls take effect, and the reset then
-clears what they wrote.
+Beats transferred at the first two edges after ``rst_n`` falls (three, if
+the fall is close to an edge) are taken normally and are lost with the
+aborted codeword. Accesses that complete at the first two or three edges
+after ``presetn`` falls take effect, and the reset then clears what they
+wrote.
 
 
 Where requests meet
@@ -577,12 +586,14 @@ Where requests meet
        ``rst_n`` rose, as at power-on, NEED_COMMIT is then 1 and ``apb_irq``
        rises. Otherwise a commit that was pending may have been taken by the
        clk side after its own reset, as in the row ``rst_n`` during a pending
-       commit, and NEED_COMMIT is then 0. Either outcome can occur.
+       commit, and NEED_COMMIT is then 0. Either outcome can occur. A COMMIT
+       written after ``presetn`` has ended is handled as in the row APB
+       access while the compute reset acts.
    * - NEED_COMMIT across a register-file reset
      - The level is kept on the clk side. STATUS.NEED_COMMIT and
-       IRQ_STATUS.NEED_COMMIT show it again as soon as the reset ends, and
-       ``apb_irq`` rises one pclk cycle later because IRQ_ENABLE is back at
-       0x1.
+       IRQ_STATUS.NEED_COMMIT show it again as soon as the reset ends. If it
+       is 1, ``apb_irq`` rises one pclk cycle later, because IRQ_ENABLE is
+       back at 0x1.
    * - Short ``rst_n`` pulse (two clk cycles) during a status transfer
      - NEED_COMMIT is set and stays 1 until a committed set becomes active,
        so the pclk side sees it. The one exception is a commit request that
@@ -590,10 +601,12 @@ Where requests meet
        reset, and NEED_COMMIT can then fall before the pclk side has seen it.
        The sample port is then open with that set.
    * - ``rst_n`` during a pending commit
-     - A set waiting in the holding register is discarded. If the APB side
-       has not yet seen the acknowledge, its request is still high and the
-       clk side takes the set again after the reset. Otherwise
-       COMMIT_PENDING falls, NEED_COMMIT stays 1 and software commits again.
+     - A set waiting in the holding register is discarded. Either the clk
+       side takes the set again after the reset and NEED_COMMIT falls, or
+       the APB side has already seen the acknowledge and COMMIT_PENDING
+       falls with NEED_COMMIT at 1. The order is free. NEED_COMMIT falls
+       before COMMIT_PENDING, so software reads NEED_COMMIT once
+       COMMIT_PENDING is 0 and commits again if it is 1.
    * - ``presetn`` during a pending commit
      - Either the clk side copied the set before it saw ``presetn`` fall,
        and the set becomes active, or the set is not taken and a copy in

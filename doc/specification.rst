@@ -773,7 +773,8 @@ two-flop synchronizers carries the set.
 
 1. On the synchronized request, the clk side copies the staging set into the
    holding register. It takes no request until it has seen the register-file
-   reset act and end since ``presetn`` last fell (see Power-on).
+   reset act and end since the ``presetn`` port was last seen high (see
+   Power-on).
 2. It acknowledges only if the request is still high three cycles after the
    copy, and otherwise discards the copy. A register-file reset drops the
    request, and three cycles cover the synchronizer delay, so a copy taken
@@ -800,11 +801,17 @@ APB side hold power-up values. At power-on the compute reset can end 30 ns
 before that reset acts, so the clk side must not trust the request on the
 strength of its own reset. Two more two-flop synchronizers in clk watch the
 ``presetn`` port and the synchronized register-file reset. Requests close at
-the clk edge after ``presetn`` is seen low, and they open only after the
-register-file reset has been seen to act and then to end. The port is watched
-directly, because a pclk flop may itself hold a power-up value until that
-reset acts. A compute reset alone leaves the requests open, so a commit
-pending across it is still taken.
+the clk edge after ``presetn`` is seen low. Once the port is seen high again,
+the clk side waits until it sees the register-file reset act and then end, and
+only then opens the requests. The port is watched directly, because a pclk
+flop may itself hold a power-up value until that reset acts. An act seen
+before the port is seen high does not count, because the synchronizers' own
+power-up values could show a reset that never acted. They are flushed while
+the port is low, and the register-file reset ends only at the second pclk edge
+after the port rises, more than 6 ns after the clk side has seen it high. A
+compute reset alone leaves the requests open, so a commit pending across it is
+still taken. Closed requests block only new copies, and an acknowledge that is
+high still falls when the request falls.
 
 The ports close with the reset's first acting edge. ``smp_ready`` and
 ``dec_valid`` are each gated with the synchronized compute reset, since the
@@ -847,10 +854,20 @@ Crossings
      - Held stable from the request until the acknowledge
    * - NEED_COMMIT
      - clk to pclk
-     - Level, separate two-flop synchronizer
+     - Level, separate two-flop synchronizer without reset
 
 Each side raises a new request only after it has seen the acknowledge low, so
-either reset alone leaves both handshakes consistent.
+either reset alone leaves both handshakes consistent. COMMIT_PENDING falls
+only after the acknowledge has been seen high and then low, so the pclk side
+sees NEED_COMMIT fall first.
+
+The compute reset drops a status request that may already sit in the pclk
+side's synchronizer. The clk side therefore loads the first snapshot after
+the reset only 31 clk cycles (38.75 ns) after it ends. By then the pclk side
+has captured the old request or seen it low, which takes at most three pclk
+cycles from the reset's first acting edge. This holds only while pclk runs,
+so the interface forbids stopping pclk within four pclk cycles after
+``rst_n`` falls.
 
 Modes
 ~~~~~
@@ -862,6 +879,12 @@ pclk domain, and no chain mixes domains. The clock gates are
 while shifting. In ``func``, ``scan_en`` is 0. The shift constraints leave
 ``scan_en`` free rather than hold it at 1, because with SE held at 1 the
 timer passes no rising edge through these gates.
+
+A shift leaves arbitrary values in the staging set, the request flops and the
+synchronizers of the commit guard. Before functional use, both resets must
+therefore be asserted as at power-on, with ``presetn`` falling at least two
+clk cycles before ``rst_n`` rises. ``rst_n`` alone would keep the APB side,
+and the clk side could then take a shifted-in request.
 
 
 Floorplan

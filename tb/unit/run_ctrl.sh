@@ -83,6 +83,30 @@ icarus icarus_input_buffer idd_input_buffer_tb "${input_buffer_sources[@]}"
 icarus icarus_regs_p8 idd_apb_regs_tb "${regs_sources[@]}"
 icarus icarus_regs_slow_clk idd_apb_regs_tb -Pidd_apb_regs_tb.CLK_PERIOD=10.1 "${regs_sources[@]}"
 
+# POWER-UP VALUES IN THE COMMIT GUARD
+# The self-test builds a guard that records the register-file reset's act and
+# end while the presetn port is still seen low, which power-up values in its
+# synchronizers can fake, and expects the bench to fail on it.
+power_sources=("$rtl/idd_sync.sv" "$rtl/idd_clock_gate.sv" "$cells")
+icarus icarus_commit_power idd_apb_commit_power_tb \
+  "$bench/idd_apb_commit_power_tb.sv" "$rtl/idd_apb_commit.sv" "${power_sources[@]}"
+
+perl -0pe 's/    if \(~presetn_released\) begin\n      register_reset_seen <= 1.b0;\n      requests_open <= 1.b0;\n    end else begin\n/    begin\n/; s/assign copy = ~rst & requests_open &/assign copy = ~rst & requests_open & presetn_released &/' \
+  "$rtl/idd_apb_commit.sv" > "$out/idd_apb_commit_early_act.sv"
+selftest_log=$out/icarus_commit_power_selftest.log
+if grep -q 'requests_open & presetn_released &' "$out/idd_apb_commit_early_act.sv" \
+   && ! grep -q 'register_reset_seen <= 1.b0' "$out/idd_apb_commit_early_act.sv" \
+   && iverilog -g2012 -s idd_apb_commit_power_tb -o "$out/commit_power_selftest.vvp" \
+        "$bench/idd_apb_commit_power_tb.sv" "$out/idd_apb_commit_early_act.sv" "${power_sources[@]}" \
+        > "$out/icarus_commit_power_selftest.build.log" 2>&1 \
+   && timeout 600 vvp -n "$out/commit_power_selftest.vvp" > "$selftest_log" 2>&1 \
+   && grep -q "^FAIL" "$selftest_log" && ! grep -q "^PASS" "$selftest_log"; then
+  results+=("PASS icarus_commit_power_selftest (the early-act guard fails)")
+else
+  results+=("FAIL icarus_commit_power_selftest (the early-act guard was not built or not caught, see $selftest_log)")
+  failed=1
+fi
+
 # SUMMARY
 printf '%s\n' "${results[@]}"
 exit $failed
