@@ -208,9 +208,8 @@ coverage, not results. Testbench runs are given by their plusargs.
        software to read NEED_COMMIT once COMMIT_PENDING is 0, and the row on
        NEED_COMMIT across a register-file reset raises ``apb_irq`` only while
        NEED_COMMIT is 1.
-     - ``+test=need_commit`` (NEED_COMMIT across a register-file reset,
-       both resets overlapping). No run writes a COMMIT during a long
-       ``rst_n``, or applies ``rst_n`` during a pending commit.
+     - ``+test=reset_commit`` (``rst_n`` at 36 offsets into a pending
+       commit, a COMMIT during a 480-cycle ``rst_n``), ``+test=need_commit``
    * - DR-18
      - A reset input that changes close to a clock edge can take one edge
        more through its synchronizer. The interface gave the third edge

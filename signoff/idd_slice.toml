@@ -135,7 +135,7 @@ reason = "staging registers, which software must not write while a commit is pen
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_status.snapshot_*"]
-reason = "status snapshot, loaded only while no request is out and held until the acknowledge returns; the APB copies load on the synchronized request"
+reason = "status snapshot, loaded only while no request is out and held until the acknowledge returns; the APB copies load on the synchronized request; after a compute reset the first load waits 31 clk cycles, so that a request the reset dropped has been captured or seen low, which needs pclk running (interface, Status)"
 
 # EXTRA BENCH RUNS
 # design.json holds twelve runs, the most one bench may have, so further runs of
@@ -144,7 +144,7 @@ reason = "status snapshot, loaded only while no request is out and held until th
 top = "idd_slice_tb"
 files = ["tb/idd_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=final_reliability", "+test=preset_commit +slow_clk_ns=10.1", "+test=power_on +preset_cycles=2 +verilator+rand+reset+1", "+test=power_on +preset_cycles=8 +verilator+rand+reset+1"]
+plusargs = ["+test=final_reliability", "+test=preset_commit +slow_clk_ns=10.1", "+test=reset_commit", "+test=power_on +preset_cycles=2 +verilator+rand+reset+1", "+test=power_on +preset_cycles=8 +verilator+rand+reset+1"]
 
 [power]
 workload = "test=workload"

@@ -1483,6 +1483,229 @@ module idd_slice_tb;
     wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, "NEED_COMMIT clears after the commit");
   endtask
 
+  // RESET DURING A COMMIT
+  localparam int COMMIT_RESET_CYCLES = 4;
+  localparam int LONG_RESET_CYCLES = 480;
+  localparam int TAKEN_AGAIN = 0;       // the clk side took the set after its reset
+  localparam int COMMITTED_AGAIN = 1;   // NEED_COMMIT stayed 1 and software committed again
+  localparam int OTHER_OUTCOME = 2;
+
+  function automatic int probe_codeword(int set, int round);
+    if (set == SET_B)
+      return FIRST_B_CODEWORD + round % 2;
+    return round % FIRST_B_CODEWORD;
+  endfunction
+
+  function automatic int other_set(int set);
+    return set == SET_A ? SET_B : SET_A;
+  endfunction
+
+  // rst_n falls 'offset' clk cycles after the setup phase of the COMMIT write. With 'busy' set, a
+  // codeword of the old set decodes meanwhile, so an acknowledged set waits in the holding register
+  // until the reset. A codeword of the new set is offered from inside the reset on.
+  task automatic reset_into_commit(input int offset, input bit busy, input int set, input int round,
+                                   output int outcome);
+    int          codeword = probe_codeword(set, round);
+    int          first = results.size();
+    longint      taken_at_release = 0;
+    realtime     release_time = 0;
+    realtime     limit;
+    logic [31:0] pending_status;
+    logic [31:0] status;
+    string       label = $sformatf("offset %0d, decoder %s", offset, choose(busy, "busy", "idle"));
+
+    outcome = OTHER_OUTCOME;
+    if (busy) begin
+      push_codeword(probe_codeword(other_set(set), round));
+      wait_closed(codewords_closed + 1, 2 * CODEWORD_CYCLES, $sformatf("%s: codeword of the old set taken", label));
+      wait_cycles(100);
+    end
+    write_staging(set);
+
+    fork
+      request_commit($sformatf("%s: COMMIT of set %s", label, set_letter(set)));
+      begin
+        wait (apb_psel);
+        repeat (offset) @(negedge clk);
+        compute_reset(COMMIT_RESET_CYCLES, codeword);
+        // Either outcome may open the port from here on, so the monitor stops expecting it closed.
+        need_commit_expected = 1'b0;
+        taken_at_release = beats_taken;
+        release_time = $realtime;
+      end
+    join
+
+    limit = $realtime + COMMIT_WAIT;
+    do
+      read_value(ADDR_STATUS, pending_status, label);
+    while (pending_status[0] && $realtime <= limit);
+    check(!pending_status[0], $sformatf("%s: COMMIT_PENDING still reads 1 after %0.0f ns", label, COMMIT_WAIT));
+
+    // NEED_COMMIT may show the reset up to four pclk cycles late, so the read waits that long.
+    while ($realtime < release_time + NEED_COMMIT_WAIT)
+      @(negedge pclk);
+    read_value(ADDR_STATUS, status, label);
+    if (status[1] != pending_status[1])
+      note($sformatf("%s: NEED_COMMIT read %0d as COMMIT_PENDING fell and %0d once the reset had shown",
+                     label, pending_status[1], status[1]));
+
+    if (status == 32'h0) begin
+      outcome = TAKEN_AGAIN;
+      check(beats_taken > taken_at_release, $sformatf("%s: NEED_COMMIT reads 0 but the offered beat was not taken", label));
+    end else if (status == STATUS_NEED_COMMIT) begin
+      outcome = COMMITTED_AGAIN;
+      need_commit_expected = 1'b1;
+      wait_cycles(200);
+      read_expect(ADDR_STATUS, STATUS_NEED_COMMIT, $sformatf("%s: NEED_COMMIT holds until software commits again", label));
+      check(beats_taken == taken_at_release,
+            $sformatf("%s: %0d beats taken while NEED_COMMIT is 1", label, beats_taken - taken_at_release));
+      request_commit($sformatf("%s: second COMMIT of set %s", label, set_letter(set)));
+      wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, $sformatf("%s: second commit completes", label));
+      check(beats_taken > taken_at_release,
+            $sformatf("%s: the offered beat was not taken by the time COMMIT_PENDING fell", label));
+    end else begin
+      check(1'b0, $sformatf("%s: STATUS reads 0x%08h once COMMIT_PENDING has fallen, expected 0x0 or 0x2", label, status));
+    end
+
+    wait_results(first + 1, 2 * CODEWORD_CYCLES, $sformatf("%s: codeword of set %s", label, set_letter(set)));
+    check(results[first].codeword == codeword,
+          $sformatf("%s: cw%0d decoded, expected cw%0d", label, results[first].codeword, codeword));
+    if (!exact_at(first) || results[first].codeword != codeword)
+      outcome = OTHER_OUTCOME;
+    note($sformatf("%s: set %s %s", label, set_letter(set),
+                   outcome == TAKEN_AGAIN ? "taken again after the reset" :
+                   outcome == COMMITTED_AGAIN ? "committed again by software" : "neither outcome"));
+  endtask
+
+  // rst_n after COMMIT_PENDING has fallen, while the set still waits for the decoder. No request
+  // is left, so the set must be discarded and the port must stay closed until the next commit.
+  task automatic reset_behind_waiting_set(int set, int round);
+    int     codeword = probe_codeword(set, round);
+    int     first = results.size();
+    longint taken_at_release;
+
+    push_codeword(probe_codeword(other_set(set), round));
+    wait_closed(codewords_closed + 1, 2 * CODEWORD_CYCLES, "codeword of the old set taken");
+    wait_cycles(100);
+    commit_set(set);
+    read_expect(ADDR_STATUS, 32'h0, "STATUS while the acknowledged set waits");
+    check(results.size() == first, "the old codeword finished before the reset; the timing of this test no longer holds");
+
+    compute_reset(COMMIT_RESET_CYCLES, codeword);
+    taken_at_release = beats_taken;
+    wait_register(ADDR_STATUS, 32'h3, STATUS_NEED_COMMIT, NEED_COMMIT_WAIT, "NEED_COMMIT after rst_n behind a waiting set");
+    wait_cycles(400);
+    read_expect(ADDR_STATUS, STATUS_NEED_COMMIT, "the discarded set does not become active");
+    check(beats_taken == taken_at_release,
+          $sformatf("%0d beats taken after the waiting set was discarded", beats_taken - taken_at_release));
+
+    request_commit("COMMIT after the waiting set was discarded");
+    wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, "NEED_COMMIT clears after the commit");
+    check(beats_taken > taken_at_release, "the offered beat was not taken by the time COMMIT_PENDING fell");
+    wait_results(first + 1, 2 * CODEWORD_CYCLES, $sformatf("codeword of set %s", set_letter(set)));
+    check(results[first].codeword == codeword,
+          $sformatf("cw%0d decoded after the discarded set, expected cw%0d", results[first].codeword, codeword));
+    note($sformatf("rst_n behind waiting set %s, then committed again", set_letter(set)));
+  endtask
+
+  // The COMMIT is written while rst_n holds the compute side in reset, and the clk side must take
+  // it once the reset ends. With 'preset' both resets start together and presetn ends before the
+  // write, as at power-on.
+  task automatic commit_during_long_reset(int set, int round, bit preset);
+    int     codeword = probe_codeword(set, round);
+    int     first = results.size();
+    string  label = choose(preset, "COMMIT after presetn, during rst_n", "COMMIT during rst_n");
+    longint taken_at_release;
+    longint ready_cycle = -1;
+
+    if (preset) begin
+      @(negedge pclk);
+      presetn = 1'b0;
+    end
+    fork
+      compute_reset(LONG_RESET_CYCLES, codeword);
+      begin
+        if (preset) begin
+          repeat (4) @(negedge pclk);
+          presetn = 1'b1;
+          preset_rise_time = $realtime;
+          repeat (3) @(negedge pclk);
+          check_staging(SET_DEFAULT, $sformatf("%s, staging after presetn", label));
+        end
+        wait_register(ADDR_STATUS, 32'h3, STATUS_NEED_COMMIT, NEED_COMMIT_WAIT, $sformatf("%s: NEED_COMMIT", label));
+        write_staging(set);
+        request_commit(label);
+        for (int i = 0; i < 3; i++)
+          read_expect(ADDR_STATUS, 32'h3, $sformatf("%s: COMMIT_PENDING while the compute reset acts (%0d)", label, i));
+        check(!rst_n, $sformatf("%s: rst_n rose before the reads ended; the timing of this test no longer holds", label));
+      end
+    join
+    taken_at_release = beats_taken;
+
+    fork
+      wait_register(ADDR_STATUS, STATUS_COMMIT_PENDING, 32'h0, COMMIT_WAIT,
+                    $sformatf("%s: COMMIT_PENDING falls after the reset", label));
+      begin
+        while (!smp_ready && cycle < reset_rise + 1000)
+          @(negedge clk);
+        if (smp_ready)
+          ready_cycle = cycle;
+      end
+    join
+    read_expect(ADDR_STATUS, 32'h0, $sformatf("%s: STATUS once COMMIT_PENDING has fallen", label));
+    check(ready_cycle >= 0, $sformatf("%s: smp_ready did not rise after the reset", label));
+    check(beats_taken > taken_at_release,
+          $sformatf("%s: the beat offered from inside the reset was not taken by the time COMMIT_PENDING fell", label));
+    note($sformatf("%s: smp_ready rose %0d clk cycles after rst_n", label, ready_cycle - reset_rise));
+
+    wait_results(first + 1, 2 * CODEWORD_CYCLES, $sformatf("%s: codeword of set %s", label, set_letter(set)));
+    check(results[first].codeword == codeword,
+          $sformatf("%s: cw%0d decoded, expected cw%0d", label, results[first].codeword, codeword));
+  endtask
+
+  task automatic test_reset_commit();
+    // The COMMIT write completes about twelve clk cycles after its setup phase.
+    int offsets[$] = '{0, 2, 4, 6, 8, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22, 24, 26, 28,
+                       30, 32, 34, 35, 36, 37, 38, 39, 40, 42, 44, 48, 52, 56, 60, 64};
+    int counts [2][3];
+    int set = SET_A;
+    int round = 0;
+    int outcome;
+
+    power_on();
+    commit_set(SET_A);
+    wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, "NEED_COMMIT clears after the first commit");
+
+    // rst_n at each offset, with the decoder busy and then idle
+    foreach (counts[i, j])
+      counts[i][j] = 0;
+    for (int pass = 0; pass < 2; pass++)
+      foreach (offsets[i]) begin
+        set = other_set(set);
+        reset_into_commit(offsets[i], pass == 0, set, round, outcome);
+        counts[pass][outcome]++;
+        round++;
+      end
+    for (int pass = 0; pass < 2; pass++)
+      note($sformatf("decoder %s: %0d offsets took the set again, %0d committed again, %0d neither",
+                     choose(pass == 0, "busy", "idle"), counts[pass][TAKEN_AGAIN], counts[pass][COMMITTED_AGAIN],
+                     counts[pass][OTHER_OUTCOME]));
+    check(counts[0][OTHER_OUTCOME] + counts[1][OTHER_OUTCOME] == 0, "an offset gave neither outcome of the row");
+
+    // rst_n once the commit has completed, with the set still waiting
+    set = other_set(set);
+    reset_behind_waiting_set(set, round);
+    round++;
+
+    // COMMIT during a long compute reset, alone and after presetn
+    set = other_set(set);
+    commit_during_long_reset(set, round, 1'b0);
+    round++;
+    set = other_set(set);
+    commit_during_long_reset(set, round, 1'b1);
+    check_count(2 * offsets.size() + 3, "reset_commit");
+  endtask
+
   // Power-on with a short compute reset: rst_n rises 0.2 ns after the second clk cycle, long
   // before the register-file reset has acted, and presetn rises after preset_cycles pclk cycles.
   // Whatever the register file powered up with, the port stays closed until software commits.
@@ -1530,6 +1753,7 @@ module idd_slice_tb;
       "backpressure": test_backpressure();
       "regs": test_regs();
       "need_commit": test_need_commit();
+      "reset_commit": test_reset_commit();
       "stress": test_stress();
       "final_reliability": test_final_reliability();
       "power_on": test_power_on();
@@ -1550,6 +1774,7 @@ module idd_slice_tb;
     case (name)
       "workload", "spine", "backpressure", "stress": limit_ns = 120_000.0;
       "preset_commit": limit_ns = 600_000.0;
+      "reset_commit": limit_ns = 1_500_000.0;
       default: limit_ns = 90_000.0;
     endcase
     if ($value$plusargs("slow_clk_ns=%f", slow_clk_ns))

@@ -20,6 +20,7 @@ runs=(
   "+test=backpressure +seed=1"
   "+test=regs"
   "+test=need_commit"
+  "+test=reset_commit"
   "+test=stress"
   "+test=final_reliability"
   "+test=preset_commit +slow_clk_ns=10.1"
