@@ -148,7 +148,15 @@ Open:
   on sign-off's extraction, all at FF, the worst at +5.1 ps. 24 are port
   paths into the input buffer's SRAM write registers, which sit on a late
   leaf. Release 1.1 left five, after the three attempts in its record
-  (`runs/hold-1.rst`, `runs/hold-2.rst`).
+  (`runs/hold-1.rst`, `runs/hold-2.rst`). The port paths read 5.6 ps better
+  in the flow than in sign-off, because the flow keeps the reference register
+  of the port budgets that it chose after the tree (`runs/hold-3.rst`); the
+  fix, a search that reads the constraints again after extraction, has not
+  been made.
+- The third review of the reset and commit plan (`doc/design_review.rst`,
+  DR-15 to DR-20) was met by changes to the documents. DR-16 (pclk must run
+  for four pclk cycles after `rst_n` falls, or the status copies can take a
+  mix of two snapshots), DR-18, DR-19 and DR-20 have no test.
 - Mutant 24 of sign-off's draw (the commit check's request term stuck at 1)
   is caught only by the extra bench run of `preset_commit` with clk at 10.1
   ns. At 800 MHz the guard on commit requests closes them before the
