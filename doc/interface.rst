@@ -601,12 +601,15 @@ Where requests meet
        reset, and NEED_COMMIT can then fall before the pclk side has seen it.
        The sample port is then open with that set.
    * - ``rst_n`` during a pending commit
-     - A set waiting in the holding register is discarded. Either the clk
-       side takes the set again after the reset and NEED_COMMIT falls, or
-       the APB side has already seen the acknowledge and COMMIT_PENDING
-       falls with NEED_COMMIT at 1. The order is free. NEED_COMMIT falls
-       before COMMIT_PENDING, so software reads NEED_COMMIT once
-       COMMIT_PENDING is 0 and commits again if it is 1.
+     - A set waiting in the holding register is discarded. If the request
+       is still high after the reset, the clk side takes the set again and
+       NEED_COMMIT falls. If the APB side has already seen the acknowledge,
+       COMMIT_PENDING falls, with NEED_COMMIT at 1 unless the set is taken
+       again. Both can occur together. Software reads NEED_COMMIT once
+       COMMIT_PENDING is 0 and commits again if it is 1. When the clk side
+       has taken the set again, NEED_COMMIT can still read 1 for one pclk
+       cycle after COMMIT_PENDING has fallen, and the second commit then
+       does no harm.
    * - ``presetn`` during a pending commit
      - Either the clk side copied the set before it saw ``presetn`` fall,
        and the set becomes active, or the set is not taken and a copy in

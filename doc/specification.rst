@@ -859,7 +859,14 @@ Crossings
 Each side raises a new request only after it has seen the acknowledge low, so
 either reset alone leaves both handshakes consistent. COMMIT_PENDING falls
 only after the acknowledge has been seen high and then low, so the pclk side
-sees NEED_COMMIT fall first.
+sees NEED_COMMIT fall first, unless a compute reset clears an acknowledge
+that the pclk side has already sampled. The clk side can then take the
+request again, and NEED_COMMIT falls up to one pclk cycle after
+COMMIT_PENDING. A synchronizer that resolves one edge late does not lengthen
+this. The second load lands at most four clk edges, 5 ns, after the request
+falls (the first edge after the fall, two more, and one for a late
+resolution), so NEED_COMMIT has settled at the pclk edge at which
+COMMIT_PENDING can fall first, and the pclk side reads it as 0 one edge later.
 
 The compute reset drops a status request that may already sit in the pclk
 side's synchronizer. The clk side therefore loads the first snapshot after
