@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] corner_report.tcl]
 set hold_margin $::env(IDD_ECO_HOLD_MARGIN)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] link_margin_clear.tcl]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -16,11 +17,27 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# CONSTRAINTS ON THE EXTRACTED LAYOUT
+# The port budgets count from the register nearest the mean clock arrival. The
+# flow's own SDC keeps the register chosen after the tree, whose clk arrives
+# 5.6 ps after the mean at FF once the layout is extracted (run hold-3), so
+# every clk input path read that much more hold slack here than in sign-off.
+# The constraints are therefore read afresh on the extracted wires, without
+# the flow's link margins.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] idd_slice_flow.sdc]
+set_propagated_clock [all_clocks]
+foreach entry [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $entry ,] clock label
+  utl::info FLW 975 "$clock port budgets count from $label"
+}
 corner_report $::env(REPORTS_DIR)/6_eco_before.rpt
 
-# Flops and clock gates keep their flavor. An RVT flop needs more hold time at
-# its own inputs, so swapping the launching flop of a scan path moved the miss
-# to the next flop of the chain and made hold worse (run cts-3, search alone).
+# In these rounds flops and clock gates keep their flavor. An RVT flop needs
+# more hold time at its own inputs, so swapping the launching flop of a scan
+# path moved the miss to the next flop of the chain and made hold worse (run
+# cts-3, search alone).
 proc rvt_twin {inst} {
   set master [$inst getMaster]
   set name [$master getName]
@@ -107,6 +124,52 @@ for {set round 1} {$round <= 20} {incr round} {
     $round $endpoint_count $hold_margin $changed [sta::worst_slack -min]]
   if {$changed == 0} {
     break
+  }
+}
+
+# LAUNCHING FLOPS
+# Some links run from a flop through cells that are RVT already, so the rounds
+# above find nothing to swap on them. An RVT launching flop is slower from its
+# clock, but it needs more hold time at its own inputs and can move the miss one
+# flop back (run cts-3), so each such swap is timed and kept only if fewer
+# endpoints stay below the margin and hold WNS does not fall.
+proc endpoints_below_margin {} {
+  return [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max [expr {$::hold_margin - 0.001}]]
+}
+
+set launches {}
+foreach path [endpoints_below_margin] {
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$start instance]]
+  set name [[$inst getMaster] getName]
+  if {[regexp {^SDF.*_ASAP7_75t_L$} $name] && [lsearch -exact $launches [$inst getName]] < 0} {
+    lappend launches [$inst getName]
+  }
+}
+foreach name $launches {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _R]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+    continue
+  }
+  set cell [sta::find_instance $name]
+  set count_before [llength [endpoints_below_margin]]
+  set wns_before [sta::worst_slack -min]
+  replace_cell $cell [$twin getName]
+  set count_after [llength [endpoints_below_margin]]
+  set wns_after [sta::worst_slack -min]
+  set output [sta::find_pin $name/QN]
+  if {$count_after < $count_before && $wns_after >= $wns_before && [setup_slack_through $output] >= $setup_guard} {
+    lappend swapped $name
+    utl::info FLW 976 [format "launching flop %s to %s: %d endpoints below the margin, was %d" \
+      $name [$twin getName] $count_after $count_before]
+  } else {
+    replace_cell $cell [$master getName]
   }
 }
 corner_report $::env(REPORTS_DIR)/6_eco_after.rpt

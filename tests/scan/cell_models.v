@@ -51,6 +51,22 @@ module SDFHx4_ASAP7_75t_L (input CLK, input D, input SE, input SI, output QN);
   scan_flop_model flop (.CLK, .D, .SE, .SI, .QN);
 endmodule
 
+module SDFHx1_ASAP7_75t_R (input CLK, input D, input SE, input SI, output QN);
+  scan_flop_model flop (.CLK, .D, .SE, .SI, .QN);
+endmodule
+
+module SDFHx2_ASAP7_75t_R (input CLK, input D, input SE, input SI, output QN);
+  scan_flop_model flop (.CLK, .D, .SE, .SI, .QN);
+endmodule
+
+module SDFHx3_ASAP7_75t_R (input CLK, input D, input SE, input SI, output QN);
+  scan_flop_model flop (.CLK, .D, .SE, .SI, .QN);
+endmodule
+
+module SDFHx4_ASAP7_75t_R (input CLK, input D, input SE, input SI, output QN);
+  scan_flop_model flop (.CLK, .D, .SE, .SI, .QN);
+endmodule
+
 // CLOCK GATES
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
   clock_gate_model gate (.CLK, .ENA, .SE, .GCLK);
