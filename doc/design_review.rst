@@ -217,7 +217,12 @@ coverage, not results. Testbench runs are given by their plusargs.
      - minor
      - The interface gives the third or fourth edge, and the second or
        third, and counts transfers at the first two or three edges.
-     - Not covered by a test. The benches model no metastability.
+     - The register-file unit benches built with a synchronizer model
+       whose first flop resolves a change within 50 ps of the edge one edge
+       late at random (``icarus_regs_late``, ``icarus_regs_late_slow_clk``,
+       ``verilator_regs_late_p4``, ``icarus_commit_power_late``), with a
+       self-test on a model two edges late. The top-level bench was not run
+       with it.
    * - DR-19
      - ``apb_irq`` is a pclk register, so it cannot rise while pclk is
        stopped, and software that gates pclk while it waits for the

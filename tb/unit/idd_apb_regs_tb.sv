@@ -5,7 +5,9 @@ module idd_apb_regs_tb #(
   parameter real CLK_PERIOD = 1.25
 );
 
-  localparam int SET_BITS = 16 + 32 * PATTERNS;
+  localparam int  SET_BITS = 16 + 32 * PATTERNS;
+  localparam real PCLK_PERIOD = 9.98;
+  localparam int  FALL_FIRST = CLK_PERIOD < 2.0 ? 14 : 1;  // first rst_n offset after a COMMIT
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -16,6 +18,14 @@ module idd_apb_regs_tb #(
   localparam logic [11:0] PARITY = 12'h018;
   localparam logic [11:0] TAPS = 12'h020;
   localparam logic [11:0] PATTERN_BASE = 12'h040;
+
+  // Runs with the late synchronizer model define IDD_SYNC_LATE, and only
+  // they accept the edge more that a late resolution takes.
+`ifdef IDD_SYNC_LATE
+  localparam int LATE_EDGES = 1;
+`else
+  localparam int LATE_EDGES = 0;
+`endif
 
   // CLOCKS, RESETS AND DUT
   // pclk runs slightly off 100 MHz so that its phase against clk drifts. A
@@ -51,7 +61,7 @@ module idd_apb_regs_tb #(
   logic                  framing_error = 1'b0;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
-  always #4.99 pclk = ~pclk;
+  always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
 
   idd_sync #(.WIDTH(1)) u_rst_sync (
     .clk (clk),
@@ -156,6 +166,107 @@ module idd_apb_regs_tb #(
     end
     if (!prst && psel && penable && (pslverr === 1'bx)) begin
       fail("pslverr unknown");
+    end
+  end
+
+  // RESET ACTING EDGES
+  // A reset acts at edge k if its input was low when the first flop sampled
+  // it at edge k-2, or at edge k-3 after a late resolution. rst stands for the
+  // slice's own synchronizer, apb_pready shows the register-file reset.
+  logic [3:0] rst_n_history = 'x;
+  logic [3:0] presetn_history = 'x;
+
+  function automatic bit reset_edge_ok(input logic acting, input logic [3:0] history);
+    if ($isunknown(history[2])) begin
+      return 1'b1;
+    end
+    if (acting === ~history[2]) begin
+      return 1'b1;
+    end
+    return LATE_EDGES > 0 && !$isunknown(history[3]) && acting === ~history[3];
+  endfunction
+
+  always @(posedge clk) begin
+    rst_n_history = {rst_n_history[2:0], rst_n};
+    if (!reset_edge_ok(rst, rst_n_history)) begin
+      fail($sformatf("compute reset %b at this clk edge, rst_n was %b at the last four edges",
+                     rst, rst_n_history));
+    end
+  end
+
+  always @(posedge pclk) begin
+    presetn_history = {presetn_history[2:0], presetn};
+    if (!reset_edge_ok(~pready, presetn_history)) begin
+      fail($sformatf("apb_pready %b at this pclk edge, presetn was %b at the last four edges",
+                     pready, presetn_history));
+    end
+  end
+
+  // NEED_COMMIT AFTER COMMIT_PENDING
+  // An APB read takes two pclk cycles, so the bench takes the STATUS bits
+  // from the register file at every pclk edge, which is what a read that
+  // completes at that edge returns. The set counts as taken again when the
+  // clk side loads it after the compute reset has acted.
+  bit   watching = 1'b0;
+  bit   reset_acted;
+  bit   taken_again;
+  bit   pending_seen;
+  int   edges_since_fall;
+  bit   need_at_fall;
+  bit   taken_at_fall;
+  real  fall_time;
+  real  taken_time;
+  real  rst_n_fall_time;
+  real  rst_n_rise_time;
+  int   retaken_rounds = 0;
+  set_t round_previous;
+  set_t round_offered;
+
+  always @(posedge clk) begin
+    if (watching) begin
+      if (rst) begin
+        reset_acted = 1'b1;
+      end else if (reset_acted && u_dut.u_commit.load && !taken_again) begin
+        taken_again = 1'b1;
+        taken_time = $realtime;
+      end
+      if (active !== round_previous && active !== round_offered) begin
+        fail("active set is neither the old nor the offered set");
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    logic need;
+    logic pending;
+    need = u_dut.need_commit_sync;
+    pending = u_dut.commit_pending;
+    if (watching) begin
+      if (pending) begin
+        pending_seen = 1'b1;
+      end else if (pending_seen && edges_since_fall == 0) begin
+        edges_since_fall = 1;
+        need_at_fall = need;
+        taken_at_fall = taken_again;
+        fall_time = $realtime;
+        if (active !== round_offered) begin
+          fail("COMMIT_PENDING fell, but the offered set is not active");
+        end
+      end else if (edges_since_fall == 1) begin
+        edges_since_fall = 2;
+        if (need_at_fall && taken_again) begin
+          retaken_rounds++;
+          if (need !== 1'b0) begin
+            fail({$sformatf("set taken again at %0.3f ns, but NEED_COMMIT still 1 at %0.3f ns, ",
+                            taken_time, $realtime),
+                  $sformatf("one pclk cycle after COMMIT_PENDING read 0 (rst_n low from %0.3f to %0.3f ns)",
+                            rst_n_fall_time, rst_n_rise_time)});
+          end
+        end else if (need_at_fall && need !== 1'b1) begin
+          fail($sformatf("NEED_COMMIT fell after COMMIT_PENDING read 0 at %0.3f ns, without a load",
+                         fall_time));
+        end
+      end
     end
   end
 
@@ -292,6 +403,10 @@ module idd_apb_regs_tb #(
     int          waits;
     int          kept;
     int          discarded;
+    int          need_clear;
+    int          second_commits_dropped;
+    int          second_commits_taken;
+    int          second_commits_after_fall;
 
     // power-on, with an access waiting in presetn
     repeat (10) @(posedge pclk);
@@ -537,6 +652,112 @@ module idd_apb_regs_tb #(
     check_read(CODEWORDS, 32'd4, "copies refreshed after presetn");
     $display("presetn alone: staging and interrupt state reset, first access took %0d wait states",
              waits);
+
+    // short rst_n racing the acknowledge of a commit
+    // rst_n falls 5 to 95 ps before a clk edge, 14 to 27 cycles after the
+    // COMMIT write, and stays low for 2 to 7 cycles. It clears the
+    // acknowledge before or after the APB side has sampled it. With clk near
+    // pclk's period the handshake ends after about 15 clk cycles, so the
+    // reset falls 1 to 14 cycles after the write there. Every other pass
+    // starts the STATUS reads one pclk cycle later.
+    need_clear = 0;
+    second_commits_dropped = 0;
+    second_commits_taken = 0;
+    second_commits_after_fall = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int fall = FALL_FIRST; fall < FALL_FIRST + 14; fall++) begin
+        for (int low = 2; low <= 7; low++) begin
+          round_previous = active;
+          round_offered = random_set();
+          write_set(round_offered, 1'b0);
+          reset_acted = 1'b0;
+          taken_again = 1'b0;
+          pending_seen = 1'b0;
+          edges_since_fall = 0;
+          apb_write(CTRL, 32'd1, 1'b0);
+          watching = 1'b1;
+          fork
+            begin
+              repeat (fall) @(posedge clk);
+              #(CLK_PERIOD - 0.001 * $urandom_range(95, 5));
+              rst_n = 1'b0;
+              rst_n_fall_time = $realtime;
+              repeat (low) @(posedge clk);
+              #(CLK_PERIOD - 0.001 * $urandom_range(95, 5));
+              rst_n = 1'b1;
+              rst_n_rise_time = $realtime;
+            end
+            begin
+              if (pass % 2 == 1) begin
+                @(posedge pclk);
+              end
+              waits = 0;
+              do begin
+                apb_read(STATUS, data, 1'b0);
+                waits++;
+              end while (data[0] && waits < 40);
+              if (data[0]) begin
+                fail("COMMIT_PENDING did not fall after a short rst_n");
+              end
+            end
+          join
+
+          // software commits again on NEED_COMMIT
+          repeat (6) @(posedge pclk);
+          if (edges_since_fall == 2 && taken_again !== taken_at_fall) begin
+            fail("set taken again after COMMIT_PENDING had fallen");
+          end
+          watching = 1'b0;
+          if (!data[1]) begin
+            apb_read(STATUS, data, 1'b0);
+            if (data[1]) begin
+              second_commits_after_fall++;
+            end else begin
+              need_clear++;
+            end
+          end else if (taken_again) begin
+            second_commits_taken++;
+          end else begin
+            second_commits_dropped++;
+          end
+          if (data[1]) begin
+            apb_write(CTRL, 32'd1, 1'b0);
+            wait_commit_done(40);
+            repeat (4) @(posedge pclk);
+          end
+          check_read(STATUS, 32'h0, "after a short rst_n into a pending commit");
+          check_active(round_offered, "after a short rst_n into a pending commit");
+        end
+      end
+    end
+    $display("short rst_n into a pending commit: %0d rounds", 4 * 14 * 6);
+    $display("  NEED_COMMIT 0 at the end                                %0d", need_clear);
+    $display("  committed again, set dropped                            %0d", second_commits_dropped);
+    $display("  committed again, set taken again                        %0d", second_commits_taken);
+    $display("  committed again, reset acted after COMMIT_PENDING fell  %0d",
+             second_commits_after_fall);
+    $display("NEED_COMMIT 1 for one pclk cycle after COMMIT_PENDING with the set taken again: %0d rounds",
+             retaken_rounds);
+    // At a clk period near pclk's the clk side needs 40 ns to take the set
+    // again, longer than the request stays high, so the case needs the
+    // functional clk.
+    if (CLK_PERIOD < 2.0 && retaken_rounds == 0) begin
+      fail("no round took the set again after COMMIT_PENDING was seen to fall");
+    end
+
+    // presetn close to a pclk edge
+    for (int pulse = 0; pulse < 32; pulse++) begin
+      @(posedge pclk);
+      #(PCLK_PERIOD - 0.001 * $urandom_range(95, 5));
+      presetn = 1'b0;
+      repeat (2 + pulse % 3) @(posedge pclk);
+      #(PCLK_PERIOD - 0.001 * $urandom_range(95, 5));
+      presetn = 1'b1;
+      repeat (6) @(posedge pclk);
+    end
+    check_read(IRQ_ENABLE, 32'h1, "after presetn close to an edge");
+    check_staging(default_set(), "after presetn close to an edge");
+    check_read(STATUS, 32'h0, "after presetn close to an edge");
 
     if (failures == 0) begin
       $display("PASS idd_apb_regs_tb PATTERNS=%0d CLK_PERIOD=%0.2f", PATTERNS, CLK_PERIOD);

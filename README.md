@@ -156,7 +156,8 @@ Open:
 - The third review of the reset and commit plan (`doc/design_review.rst`,
   DR-15 to DR-20) was met by changes to the documents. DR-16 (pclk must run
   for four pclk cycles after `rst_n` falls, or the status copies can take a
-  mix of two snapshots), DR-18, DR-19 and DR-20 have no test.
+  mix of two snapshots), DR-19 and DR-20 have no test. DR-18 (a synchronizer that resolves one
+  edge late) is tested in the register-file unit benches only.
 - Mutant 24 of sign-off's draw (the commit check's request term stuck at 1)
   is caught only by the extra bench run of `preset_commit` with clk at 10.1
   ns. At 800 MHz the guard on commit requests closes them before the
