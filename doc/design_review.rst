@@ -221,8 +221,9 @@ coverage, not results. Testbench runs are given by their plusargs.
        whose first flop resolves a change within 50 ps of the edge one edge
        late at random (``icarus_regs_late``, ``icarus_regs_late_slow_clk``,
        ``verilator_regs_late_p4``, ``icarus_commit_power_late``), with a
-       self-test on a model two edges late. The top-level bench was not run
-       with it.
+       self-test on a model two edges late. ``tb/run_bench.sh --late-sync``
+       runs the top-level bench with it, where only the internal crossings
+       resolve late.
    * - DR-19
      - ``apb_irq`` is a pclk register, so it cannot rise while pclk is
        stopped, and software that gates pclk while it waits for the

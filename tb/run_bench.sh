@@ -4,7 +4,14 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# With --late-sync the design is built with the synchronizer model whose first
+# flop can resolve one edge late, in a folder of its own.
+sync_model=rtl/idd_sync.sv
 out=${BENCH_OUT:-build/tb}
+if [ "${1:-}" = --late-sync ]; then
+  sync_model=tb/unit/idd_sync_late.sv
+  out=${BENCH_OUT:-build/tb_late}
+fi
 mkdir -p "$out"
 platform=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7
 
@@ -76,7 +83,7 @@ fi
 
 if ! verilator --binary --timing -j 2 -Wno-fatal \
     --top-module idd_slice_tb --Mdir "$out/obj" -o idd_slice_tb \
-    tb/idd_slice_tb.sv "${sources[@]}" \
+    tb/idd_slice_tb.sv "${sources[@]/rtl\/idd_sync.sv/$sync_model}" \
     "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     "$out/fakeram_256x64.v" > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -n 20
@@ -88,6 +95,7 @@ fi
 # RUNS
 passed=0
 failed=0
+unexercised=0
 start=$(date +%s%N)
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
@@ -98,14 +106,18 @@ for run in "${runs[@]}"; do
   status=$?
   milliseconds=$((($(date +%s%N) - run_start) / 1000000))
 
-  # Verilator closes every run with its own lines starting with "- ".
-  last=$(grep -v '^- ' "$log" | tail -n 1)
+  # Verilator closes every run with its own lines starting with "- ", and the
+  # late model with its counts.
+  last=$(grep -v -e '^- ' -e '^idd_sync_late' -e '^FAIL idd_sync_late' "$log" | tail -n 1)
   verdict=PASS
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     verdict=FAIL
   fi
   echo "== $name: $verdict (exit $status, $milliseconds ms)"
-  grep -v '^- ' "$log" | tail -n 5 | sed 's/^/   /'
+  grep -v -e '^- ' -e '^idd_sync_late ' "$log" | tail -n 5 | sed 's/^/   /'
+  if grep -q '^FAIL idd_sync_late' "$log"; then
+    unexercised=$((unexercised + 1))
+  fi
   if [ $verdict = PASS ]; then
     passed=$((passed + 1))
   else
@@ -113,5 +125,8 @@ for run in "${runs[@]}"; do
   fi
 done
 echo "wall time of all runs: $((($(date +%s%N) - start) / 1000000)) ms"
+if [ "$sync_model" != rtl/idd_sync.sv ]; then
+  echo "$unexercised runs without a late resolution"
+fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
