@@ -18,12 +18,12 @@ check, the scan chain file and an OpenSTA reading of the views at SS and FF
 (``doc/figures/port_figures.tcl``). The prose around them gives no figure of
 its own unless it names the run.
 
-The layout to hand off is that of release 1.2 (see the README for its commit,
+The layout to hand off is that of release 1.3 (see the README for its commit,
 its run and its verdict).
 
 .. generated: summary
 
-Sign-off figures of run release-1.2, commit de7e250:
+Sign-off figures of run release-1.3, commit 44aa4e2:
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ Sign-off figures of run release-1.2, commit de7e250:
    * - Setup WNS, SS (func, shift)
      - +26.6, +839.7 ps
    * - Hold WNS, SS and FF (func; shift)
-     - +23.5, +5.1 ps; +23.5, +6.3 ps
+     - +28.8, +7.2 ps; +28.8, +10.0 ps
    * - clk insertion delay, SS and FF
      - 313.7, 198.8 ps
    * - pclk insertion delay, SS and FF
@@ -57,7 +57,7 @@ Sign-off figures of run release-1.2, commit de7e250:
 .. end generated: summary
 
 The release run had the locked limits beside its checkout, so sign-off's
-``lock`` check compared them (``runs/release-1.2.rst``).
+``lock`` check compared them (``runs/release-1.3.rst``).
 
 Sign-off checks hold with a hold uncertainty of 8 ps on both clocks, so a
 path at the worst hold slack above still has 8 ps more before it would miss
@@ -150,7 +150,7 @@ tracks of the slice (0.048 µm pitch, the pin pitch being 42 tracks).
 
 .. generated: south_pins
 
-83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-1.2, commit de7e250, abstract):
+83 pins, centred 16.044 + 2.016 n µm from the die's west edge (run release-1.3, commit 44aa4e2, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ section Pin order. The north and east edges carry no pin.
 
 .. generated: west_pins
 
-The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-1.2, commit de7e250, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
+The west edge carries 101 pins on M4 at a pitch of 0.720 µm (run release-1.3, commit 44aa4e2, abstract). The first, ``pclk``, is centred at y = 84.012 µm, and the last, ``scan_out[7]``, at y = 12.012 µm.
 
 .. end generated: west_pins
 
@@ -270,7 +270,7 @@ them, and M7, M6, M5, M2 and M1 complete the grid down to the rails.
 
 .. generated: straps
 
-M9 supply pins (run release-1.2, commit de7e250, abstract):
+M9 supply pins (run release-1.3, commit 44aa4e2, abstract):
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,7 @@ left to the top is 3% less the slice's own drop.
 
 .. generated: drop
 
-Static drop at 0.7 V (run release-1.2, commit de7e250, sign-off ``ir``):
+Static drop at 0.7 V (run release-1.3, commit 44aa4e2, sign-off ``ir``):
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ sink whose insertion delay is that mean arrival.
 
 .. generated: clocks
 
-Clock arrivals (run release-1.2, commit de7e250; own OpenSTA reading, sign-off's mean in parentheses):
+Clock arrivals (run release-1.3, commit 44aa4e2; own OpenSTA reading, sign-off's mean in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ mean (62.5 ps):
 
 .. generated: port_skew
 
-Sign-off's port skew, func mode (run release-1.2, commit de7e250):
+Sign-off's port skew, func mode (run release-1.3, commit 44aa4e2):
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,7 @@ Sign-off's port skew, func mode (run release-1.2, commit de7e250):
 
 .. generated: port_registers
 
-The five earliest and five latest port registers of clk at SS, from the mean (run release-1.2, commit de7e250, own OpenSTA reading; a clock gate's enable is not a port register):
+The five earliest and five latest port registers of clk at SS, from the mean (run release-1.3, commit 44aa4e2, own OpenSTA reading; a clock gate's enable is not a port register):
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,7 @@ The five earliest and five latest port registers of clk at SS, from the mean (ru
 
 .. end generated: port_registers
 
-In release-1.2 the port registers of ``clk`` arrive from 1.4 ps before to
+In release-1.3 the port registers of ``clk`` arrive from 1.4 ps before to
 31.8 ps after the mean at SS. Among the latest are the input buffer's SRAM
 write registers (``ram_ce``, ``ram_addr``, ``ram_wdata``), which the sample
 inputs reach. They sit beside the SRAM pins at the north edge, on a late leaf
@@ -625,7 +625,7 @@ only on pclk edges.
 
 .. generated: port_slack
 
-Worst port slacks in the functional mode with the budgets above (run release-1.2, commit de7e250, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
+Worst port slacks in the functional mode with the budgets above (run release-1.3, commit 44aa4e2, own OpenSTA reading of the hand-off netlist, SPEF and constraints, 8 ps hold uncertainty included):
 
 .. list-table::
    :header-rows: 1
@@ -637,9 +637,9 @@ Worst port slacks in the functional mode with the budgets above (run release-1.2
      - Hold FF, inputs
      - Hold FF, outputs
    * - Sample port
-     - 267.1 ps
+     - 238.1 ps
      - 271.0 ps
-     - 5.0 ps
+     - 7.1 ps
      - 135.1 ps
    * - Decoded port
      - 303.9 ps
@@ -654,7 +654,7 @@ Worst port slacks in the functional mode with the budgets above (run release-1.2
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
      - 468.6 ps
      - 446.6 ps
-     - 7.5 ps
+     - 11.0 ps
      - 54.0 ps
    * - ``scan_in[7]``, ``scan_out[7]``
      - 9164.0 ps
@@ -730,7 +730,7 @@ where they can. No chain mixes domains, and the clock gates' SE pins are on
 
 .. generated: scan
 
-Scan chains (run release-1.2, commit de7e250, ``scan_chains.txt``, 9,356 flops; the longest takes 1,308 shift cycles, 13.08 µs at 100 MHz):
+Scan chains (run release-1.3, commit 44aa4e2, ``scan_chains.txt``, 9,356 flops; the longest takes 1,308 shift cycles, 13.08 µs at 100 MHz):
 
 .. list-table::
    :header-rows: 1
@@ -819,7 +819,7 @@ little below that rate (specification, section Throughput).
 
 .. generated: power
 
-Power at TT on the workload (run release-1.2, commit de7e250, sign-off ``power``; the workload took 54.5 µs and 1,705 nJ):
+Power at TT on the workload (run release-1.3, commit 44aa4e2, sign-off ``power``; the workload took 54.5 µs and 1,705 nJ):
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +856,7 @@ Power at TT on the workload (run release-1.2, commit de7e250, sign-off ``power``
      - 10.94 mW
      - 87.5 mW
 
-Of the 90,380 standard cells in the final netlist, 0 are SLVT (0.0%), 90,273 LVT and 107 RVT (run release-1.2, commit de7e250, ``idd_slice.v``).
+Of the 90,380 standard cells in the final netlist, 0 are SLVT (0.0%), 90,236 LVT and 144 RVT (run release-1.3, commit 44aa4e2, ``idd_slice.v``).
 
 .. end generated: power
 
@@ -882,7 +882,7 @@ on the synthesized and final netlists:
 
 .. generated: latency
 
-Latency of each codeword in cycles, workload run (run release-1.2, commit de7e250, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
+Latency of each codeword in cycles, workload run (run release-1.3, commit 44aa4e2, sign-off ``bench`` on the RTL and ``gatesim`` on the netlists, each netlist from seeds 1 to 3 and from all ones):
 
 .. list-table::
    :header-rows: 1
@@ -1007,7 +1007,7 @@ table below covers the functional models:
 
 .. generated: model_check
 
-Largest difference between model and flat timing, in ps (run release-1.2, commit de7e250, ``make views-check``):
+Largest difference between model and flat timing, in ps (run release-1.3, commit 44aa4e2, ``make views-check``):
 
 .. list-table::
    :header-rows: 1
@@ -1036,7 +1036,7 @@ Largest difference between model and flat timing, in ps (run release-1.2, commit
 
 .. end generated: model_check
 
-The shift models of run release-1.2 matched flat shift-mode timing on all
+The shift models of run release-1.3 matched flat shift-mode timing on all
 221 items at SS and at FF, every arc within 0.001 ps (``make views-check``),
 and their ``scan_in`` and ``scan_out`` arcs equal those of the functional
 models (*Hand-off views and their checks*, section Results).
@@ -1046,7 +1046,7 @@ insertion delay. By port group:
 
 .. generated: model_arcs
 
-Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-1.2, commit de7e250, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
+Model arcs by port group in ps: largest setup / largest hold / clock to output, from the clock pin (run release-1.3, commit 44aa4e2, ``idd_slice_slow.lib`` and ``idd_slice_fast.lib``):
 
 .. list-table::
    :header-rows: 1
@@ -1056,8 +1056,8 @@ Model arcs by port group in ps: largest setup / largest hold / clock to output, 
      - SS
      - FF
    * - Sample port
-     - 57.1 / 244.7 / 715.6 to 727.7
-     - 6.2 / 161.2 / 444.6 to 455.5
+     - 83.1 / 240.5 / 715.6 to 727.6
+     - 8.9 / 158.8 / 444.6 to 455.5
    * - Decoded port
      - -27.2 / 245.8 / 588.7 to 752.4
      - -38.4 / 159.6 / 348.3 to 442.8
@@ -1065,8 +1065,8 @@ Model arcs by port group in ps: largest setup / largest hold / clock to output, 
      - 449.0 / 108.5 / 292.9 to 481.1
      - 221.5 / 71.5 / 169.5 to 266.1
    * - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - -136.7 / 243.3 / 435.7 to 560.4
-     - -116.1 / 159.8 / 264.1 to 338.9
+     - -136.7 / 237.2 / 435.7 to 560.4
+     - -116.1 / 156.4 / 264.1 to 338.9
    * - ``scan_in[7]``, ``scan_out[7]``
      - -65.2 / 105.2 / 292.9 to 296.5
      - -45.3 / 69.2 / 168.4 to 169.0

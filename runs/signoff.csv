@@ -6,10 +6,10 @@ idd_slice,core_area_um2,27613.4
 idd_slice,die_area_um2,28356.4
 idd_slice,excepted_endpoints,38654
 idd_slice,exceptions,23
-idd_slice,hold_slack_ns,0.005145
+idd_slice,hold_slack_ns,0.007232
 idd_slice,max_delays_ns,11.25
 idd_slice,period_ns,1.25
-idd_slice,power_mw,31.2685
+idd_slice,power_mw,31.268
 idd_slice,setup_slack_ns,0.026584
 idd_slice,synth_cells,89361
 idd_slice,timed_endpoints,47786

@@ -10,7 +10,7 @@ register file and full scan.
 
 ![Routed layout of idd_slice](runs/routed.png)
 
-The picture is the routed layout of release 1.2 (die 213.03 x 133.11 µm),
+The picture is the routed layout of release 1.3 (die 213.03 x 133.11 µm),
 drawn from its final DEF by `make picture-routed`. The six SRAMs (dark grey)
 stand in a band along the north edge, and the cells below and between them
 are coloured by unit: BMU green, SOVA blue, SISO orange, scheduler and output
@@ -22,84 +22,71 @@ the port registers in black.
 
 ## Targets
 
-The figures come from run release-1.2, the release run of commit
-de7e250 (Release 1.2 below), on sign-off's own extraction.
+The figures come from run release-1.3, the release run of commit
+44aa4e2 (Release 1.3 below), on sign-off's own extraction.
 
 | Target (requirements) | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, uncertainty 40 ps (setup) and 8 ps (hold) | setup WNS +26.6 ps (SS); hold WNS +23.5 ps (SS) and +5.1 ps (FF) in the functional mode | release-1.2 | met |
-| Shift mode, both clocks at 10 ns | setup and hold at SS and FF | setup WNS +839.7 ps (SS); hold WNS +23.5 ps (SS) and +6.3 ps (FF), with `scan_en` free so that every register is clocked | release-1.2 | met |
-| APB clock | 10 ns, uncertainty 200 ps (setup) | inside the slack check above | release-1.2 | met |
-| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 31.8 ps of 62.5 | release-1.2 | met |
-| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-1.2 (`bench`, `gatesim`) | met |
-| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-1.2 | met |
-| Starting utilization | 53% of the rows outside SRAMs and halos | 53.3% at the floorplan, 55.2% after placement repair (`make check-final`) | release-1.2 | met |
-| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-1.2 | met |
-| SLVT share | at most 32% of cells | 0.0% of 90,380 cells | release-1.2 | met |
-| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.70% (4.91 mV), VSS 0.82% (5.77 mV) at 31.27 mW on the workload | release-1.2 | met (SRAM power is an estimate) |
-| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 24.0 ps | release-1.2 | met |
-| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,361 at synthesis, 90,380 placed and routed | release-1.2 | met against the corrected plan; 1.8 times the requirements' estimate |
-| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on the sampled windows; metal trace clean | release-1.2 | met, with the limits below |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the locked limits compared | release-1.2 | met |
+| Compute clock, SS 0.63 V 100 C, 5% OCV | 1,250 ps, uncertainty 40 ps (setup) and 8 ps (hold) | setup WNS +26.6 ps (SS); hold WNS +28.8 ps (SS) and +7.2 ps (FF) in the functional mode | release-1.3 | met |
+| Shift mode, both clocks at 10 ns | setup and hold at SS and FF | setup WNS +839.7 ps (SS); hold WNS +28.8 ps (SS) and +10.0 ps (FF), with `scan_en` free so that every register is clocked | release-1.3 | met |
+| APB clock | 10 ns, uncertainty 200 ps (setup) | inside the slack check above | release-1.3 | met |
+| Port budgets (smp 500 ps, dec 550 ps, APB 4.5 ns) | from the mean clock arrival | sign-off `sdc`, `constrained`, `clocks` pass; port skew 31.8 ps of 62.5 | release-1.3 | met |
+| Codeword latency, no back-pressure | at most 8,600 cycles | 8,412 cycles for each of five codewords back to back, on RTL and both netlists | release-1.3 (`bench`, `gatesim`) | met |
+| Throughput | at least 380 Mb/s | 389.4 Mb/s | release-1.3 | met |
+| Starting utilization | 53% of the rows outside SRAMs and halos | 53.3% at the floorplan, 55.2% after placement repair (`make check-final`) | release-1.3 | met |
+| Outline | die at most 28,400 µm² (locked goal) | 213.03 x 133.11 µm, 28,356 µm², fixed in the floorplan script | release-1.3 | met |
+| SLVT share | at most 32% of cells | 0.0% of 90,380 cells | release-1.3 | met |
+| Static IR drop, 1.5 mW per SRAM | at most 3% per rail | VDD 0.70% (4.91 mV), VSS 0.82% (5.77 mV) at 31.27 mW on the workload | release-1.3 | met (SRAM power is an estimate) |
+| Slew, capacitance, clock pin slew | Liberty limits, 60 ps at TT on clock pins | all within; worst clock pin 24.0 ps | release-1.3 | met |
+| Cell count | about 50,000 (estimate); planned size corrected to about 89,000 (specification, Cell counts) | 89,361 at synthesis, 90,380 placed and routed | release-1.3 | met against the corrected plan; 1.8 times the requirements' estimate |
+| DRC, LVS | sign-off `drc`, `lvs` | 0 violations on the sampled windows; metal trace clean | release-1.3 | met, with the limits below |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the locked limits compared | release-1.3 | met |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit de7e250. It mends two reset faults of release
-1.1's RTL and times the shift mode in full:
+Release 1.3 is commit 44aa4e2. It keeps release 1.2's RTL, constraints and
+layout up to detailed route, and changes only the hold ECO on the routed
+database (`runs/release-1.3.rst`):
 
-- At a power-on whose compute reset ends before the register-file reset has
-  acted, the clk side could take a commit request that the APB side had
-  powered up with and open the sample port with an unreset coefficient set.
-  The clk side now takes no request until it has seen the register-file
-  reset act and end (specification, Power-on).
-- `smp_ready` and `dec_valid` were still 1 at the first edge at which the
-  compute reset acts. Both are now gated with the synchronized reset.
-- The shift constraints held `scan_en` at 1, which makes OpenSTA pass no
-  rising edge through the clock gates, so every register behind a gate went
-  untimed in the shift mode. `scan_en` is now free and timed against both
-  clocks, with the functional ports held. `make check-modes` and `make
-  check-modes-final` require every register to be clocked and every endpoint
-  constrained in both modes.
-- The reset crossings of the sign-off configuration say that each reset acts
-  synchronously through its two-flop synchronizer.
+- The ECO's search now reads the constraints again after extraction, so the
+  port budgets count from the register nearest the mean clock arrival on the
+  extracted wires, as in sign-off. Before, it kept the register chosen after
+  the tree, whose clk arrives 5.6 ps late at FF (`runs/hold-3.rst`), and left
+  the `smp_*` port paths 5.6 ps short.
+- An endpoint with no LVT cell left on its path can have its launching scan
+  flop swapped to RVT, which is kept only if the count of endpoints below the
+  margin falls.
 
-The RTL changed, so release 1.2 is a new layout from RTL to GDS, not an ECO
-on release 1.1's database (`runs/release-1.2.rst` gives the reasons). The
-layout was built by `make finish` on a fresh clone of a8d097e with an empty
-build folder, in 1 h 9 min on 8 threads. The later commits change no input of
-any flow stage, so in the same clone `make signoff SIGNOFF_FLAGS=--release`
-at de7e250 kept every stage, wrote the views, ran the sign-off command
-with the release bars and then the own checks. It gave **SIGNOFF PASS** for
+`make finish` of 4ceb2cd with an empty build folder took 1 h 5 min on 8
+threads. In the same clone at 44aa4e2, `make signoff SIGNOFF_FLAGS=--release`
+redid the final stage alone, wrote the views and gave **SIGNOFF PASS** for
 `idd_slice` with the release bars (29 checks passed, `lock` and `record`
-included), every own check passed, and make ended with exit status 0 after
-36 min. A first release run at ec4a6da had given SIGNOFF PASS as well, but
-two own checks had failed on the new netlist (three masters missing from the
-scan check's lists, and `presetn`'s new arcs against `clk` missed by the flat
-search of the model check); de7e250 mends both checks.
+included). Every own check passed, and make ended with exit status 0 after
+47 min. No cell moved, so the clock, power and IR figures are those of
+release 1.2.
 
-Against release 1.1, on sign-off's extraction:
-
-| Figure | release-1.1 | release-1.2 |
+| Figure | release-1.2 | release-1.3 |
 |---|---|---|
-| Setup WNS, SS (func) | +25.0 ps | +26.6 ps |
-| Hold WNS, SS / FF (func) | +18.0 / +8.5 ps | +23.5 / +5.1 ps |
-| Hold WNS, SS / FF (shift) | +18.0 / +8.5 ps, gated registers untimed | +23.5 / +6.3 ps |
-| Endpoints below +10 ps of hold, FF (func) | 5 | 33 |
-| Port skew, clk, SS (at most 62.5 ps) | 48.3 ps | 31.8 ps |
-| Worst clock pin slew, TT (at most 60 ps) | 28.6 ps | 24.0 ps |
-| Cells placed, cell area | 90,558, 12,321 µm² | 90,380, 12,299 µm² |
-| Detailed route | 2 h 1 min, beside other jobs | 41 min, idle machine |
+| Hold WNS, SS / FF (func) | +23.5 / +5.1 ps | +28.8 / +7.2 ps |
+| Hold WNS, SS / FF (shift) | +23.5 / +6.3 ps | +28.8 / +10.0 ps |
+| Endpoints below +10 ps of hold, FF (func / shift) | 33 / 7 | 2 / 0 |
+| Setup WNS, SS (func) | +26.6 ps | +26.6 ps |
+| Cells swapped to RVT by the ECO | 89 | 126 |
 
-The project's own hold target for the row, +10 ps at every endpoint at SS
-and FF, is met at SS and missed at FF by 33 endpoints in the functional mode,
-the worst at +5.1 ps, and by 7 in the shift mode. 26 of the 33 are port
-paths from `smp_*` into the input buffer, 24 of them into its SRAM write
-registers, whose clock leaf at FF arrives 54 ps after the register that the
-budgets count from. Three come from `scan_in` into a chain's first flop, and
-four are register links into the scheduler's `write_bits`. No fix was tried
-in this release. The requirements' hold target is met at both corners.
+The two endpoints left below +10 ps are port paths (`smp_data[29]` into
+`ram_wdata[29]` at +7.2 ps, `smp_last` into `framing_error` at +9.4 ps) whose
+cells are all RVT already. The requirements' hold target is met at both
+corners in both modes.
 
 ## Earlier releases
+
+Release 1.2 (commit de7e250, `runs/release-1.2.rst`) mended two reset faults
+of release 1.1's RTL (a power-on that could open the sample port with an
+unreset coefficient set, and `smp_ready` and `dec_valid` at the first acting
+edge of the compute reset) and timed the shift mode with `scan_en` free. It
+was a new layout from RTL to GDS. Its release run gave SIGNOFF PASS with the
+release bars, with setup +26.6 ps and hold +23.5 ps (SS) and +5.1 ps (FF),
+and left 33 endpoints below the project's +10 ps hold target at FF.
 
 Release 1.1 (commit da7d072, `runs/release-1.1.rst`) kept release 1.0's RTL
 and changed the flow: the scan chains are stitched again along the clock
@@ -128,7 +115,7 @@ Closed:
   (100% of lines and branches) and `mutants` pass. The control survivor is
   proved equivalent by k-induction (`tests/formal`), which the sign-off command
   itself cannot decide.
-- Release 1.2 passes every sign-off check in both modes at SS, TT and FF on
+- Release 1.3 passes every sign-off check in both modes at SS, TT and FF on
   its own extraction, with the release bars, and the project's own checks:
   the scan shift through all eight chains on the project's cell models
   (`tests/scan`), the four-state reset check, the floorplan, pin and SLVT
@@ -138,26 +125,28 @@ Closed:
 - Both reset faults of release 1.1 are mended at their cause, each with a
   bench test that fails on release 1.1's RTL (`runs/release-1.2.rst`).
 - The hand-off views (`make views`) and the integration notes
-  (`doc/integration.rst`), whose tables are written from release-1.2's build
+  (`doc/integration.rst`), whose tables are written from release-1.3's build
   folder by `make notes`.
 
 Open:
 - Hold margin for the row of eight. The flow keeps a hold margin of 10 ps
   inside the block for the row, because flat timing across the row can read
-  hold worse than the block alone. Release 1.2 leaves 33 endpoints below it
-  on sign-off's extraction, all at FF, the worst at +5.1 ps. 24 are port
-  paths into the input buffer's SRAM write registers, which sit on a late
-  leaf. Release 1.1 left five, after the three attempts in its record
-  (`runs/hold-1.rst`, `runs/hold-2.rst`). The port paths read 5.6 ps better
-  in the flow than in sign-off, because the flow keeps the reference register
-  of the port budgets that it chose after the tree (`runs/hold-3.rst`); the
-  fix, a search that reads the constraints again after extraction, has not
-  been made.
+  hold worse than the block alone. Release 1.3 leaves 2 endpoints below it on
+  sign-off's extraction, both at FF in the functional mode: the port paths
+  from `smp_data[29]` (+7.2 ps) and `smp_last` (+9.4 ps), whose cells are all
+  RVT. They need a delay cell and an ECO with routing, which was not tried.
+- The flow's own final report (`6_corner_timing.rpt`) reads the constraints
+  with the register chosen after the tree, so it reads port hold about 3 ps
+  better than sign-off at FF (+10.0 ps against +7.2 ps). The hold ECO's
+  report `6_eco_after.rpt` agrees with sign-off.
 - The third review of the reset and commit plan (`doc/design_review.rst`,
   DR-15 to DR-20) was met by changes to the documents. DR-16 (pclk must run
   for four pclk cycles after `rst_n` falls, or the status copies can take a
-  mix of two snapshots), DR-19 and DR-20 have no test. DR-18 (a synchronizer that resolves one
-  edge late) is tested in the register-file unit benches only.
+  mix of two snapshots), DR-19 and DR-20 have no test. DR-18 (a
+  synchronizer that resolves one edge late) is tested at the reset inputs in
+  the register-file unit benches only. The top-level bench passes with the
+  late model (`tb/run_bench.sh --late-sync`), but its reset inputs never
+  change near a clock edge.
 - Mutant 24 of sign-off's draw (the commit check's request term stuck at 1)
   is caught only by the extra bench run of `preset_commit` with clk at 10.1
   ns. At 800 MHz the guard on commit requests closes them before the
