@@ -3,7 +3,8 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
   scan_restitch.tcl link_margin.tcl corner_report.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha1 $(FLOW_ROOT)/flow/route_report.tcl
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha1 $(addprefix $(FLOW_ROOT)/flow/, \
-  final_setup.tcl eco_swap.tcl eco_search.tcl link_margin_clear.tcl final_timing.tcl)
+  final_setup.tcl eco_swap.tcl eco_search.tcl extracted_session.tcl final_timing.tcl \
+  final_corner_timing.tcl)
 
 .PHONY: cts route finish views picture-routed
 

@@ -4,34 +4,14 @@
 source [file join [file dirname [info script]] corner_report.tcl]
 set hold_margin $::env(IDD_ECO_HOLD_MARGIN)
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] extracted_session.tcl]
+load_routed 6_1_fill.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/6_eco.spef
 write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
-# CONSTRAINTS ON THE EXTRACTED LAYOUT
-# The port budgets count from the register nearest the mean clock arrival. The
-# flow's own SDC keeps the register chosen after the tree, whose clk arrives
-# 5.6 ps after the mean at FF once the layout is extracted (run hold-3), so
-# every clk input path read that much more hold slack here than in sign-off.
-# The constraints are therefore read afresh on the extracted wires, without
-# the flow's link margins.
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] idd_slice_flow.sdc]
-set_propagated_clock [all_clocks]
-foreach entry [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $entry ,] clock label
-  utl::info FLW 975 "$clock port budgets count from $label"
-}
+constrain_extracted $spef
 corner_report $::env(REPORTS_DIR)/6_eco_before.rpt
 
 # In these rounds flops and clock gates keep their flavor. An RVT flop needs

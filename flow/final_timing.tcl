@@ -1,10 +1,5 @@
-# The stock report reads the SPEF once for every corner, which leaves fast-corner
-# hold a few ps off, so each corner reads it again here.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-source [file join [file dirname [info script]] link_margin_clear.tcl]
-
-source [file join [file dirname [info script]] corner_report.tcl]
-corner_report $::env(REPORTS_DIR)/6_corner_timing.rpt
+# The stock report times the layout with the flow's SDC, so the corner report
+# comes from a session of its own that reads the constraints afresh.
+set report [file join [file dirname [info script]] final_corner_timing.tcl]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+exec $openroad -no_init -exit -threads $::env(NUM_CORES) $report >@ stdout 2>@ stderr
