@@ -111,7 +111,13 @@ Every cell on them is RVT already, and a port has no launching flop to swap.
 They need a delay cell, which means an ECO with routing. None was tried. The
 requirements' hold target is met at both corners in both modes.
 
-The flow's own final report (``6_corner_timing.rpt``) still reads the SDC
-with the register chosen after the tree and gives +10.0 ps at FF, so it reads
-port hold about 3 ps better than sign-off. The search's report
-(``6_eco_after.rpt``, +7.1 ps) is the one that agrees with sign-off.
+At 44aa4e2 the flow's own final report (``6_corner_timing.rpt``) still read
+the SDC with the register chosen after the tree and gave +10.0 ps at FF, about
+3 ps better than sign-off. Commit f04763c times that report in a session of its
+own with the constraints read afresh, as the search does. ``make finish`` of
+f04763c in the same build folder (run final-report-1) redid the final stage alone: the search made
+the same 126 swaps (``6_eco_swaps.txt`` byte for byte), ``6_final.v`` equals
+release 1.3's hand-off netlist byte for byte, and the report now reads::
+
+   slow  setup WNS     26.6 ps  TNS        0.0 ps  hold WNS     28.8 ps  TNS        0.0 ps
+   fast  setup WNS    403.0 ps  TNS        0.0 ps  hold WNS      7.1 ps  TNS        0.0 ps

@@ -35,3 +35,4 @@ release-1.2,global route (make finish of a8d097e with an empty build folder; flo
 release-1.2,final (signoff run --record at c494e37: SIGNOFF FAIL on shift-mode crossings and slack; at 132bf30: SIGNOFF PASS; make signoff SIGNOFF_FLAGS=--release of ec4a6da: SIGNOFF PASS with two own checks failing; of de7e250: SIGNOFF PASS and every own check),26.6,0.0,5.1,0,0,12299
 hold-3,final (make finish of 7336567 with an empty build folder: release 1.2's layout again; flow's reading),26.6,0.0,6.3,0,n/a,12299
 release-1.3,final (make finish of 4ceb2cd with an empty build folder; make signoff SIGNOFF_FLAGS=--release of 44aa4e2 redid the final stage: SIGNOFF PASS and every own check),26.6,0.0,7.2,0,0,12299
+final-report-1,final (make finish of f04763c: final stage alone with the new corner report; same 126 swaps and netlist; flow reading),26.6,0.0,7.1,0,n/a,12299

@@ -135,10 +135,11 @@ Open:
   sign-off's extraction, both at FF in the functional mode: the port paths
   from `smp_data[29]` (+7.2 ps) and `smp_last` (+9.4 ps), whose cells are all
   RVT. They need a delay cell and an ECO with routing, which was not tried.
-- The flow's own final report (`6_corner_timing.rpt`) reads the constraints
-  with the register chosen after the tree, so it reads port hold about 3 ps
-  better than sign-off at FF (+10.0 ps against +7.2 ps). The hold ECO's
-  report `6_eco_after.rpt` agrees with sign-off.
+- Release 1.3's own flow report (`6_corner_timing.rpt`, +10.0 ps at FF)
+  read port hold about 3 ps better than sign-off (+7.2 ps). Commit f04763c
+  reads that report with fresh constraints (+7.1 ps); its final stage was
+  rerun and gave release 1.3's netlist byte for byte, but no release run was
+  made of it (run final-report-1 in `runs/release-1.3.rst`).
 - The third review of the reset and commit plan (`doc/design_review.rst`,
   DR-15 to DR-20) was met by changes to the documents. DR-16 (pclk must run
   for four pclk cycles after `rst_n` falls, or the status copies can take a
