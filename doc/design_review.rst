@@ -194,7 +194,11 @@ coverage, not results. Testbench runs are given by their plusargs.
        four pclk cycles after it falls, and the specification gives the
        31-cycle wait and the condition it needs (Crossings). The RTL was not
        changed.
-     - Not covered by a test. No bench stops pclk.
+     - ``+test=pclk_stop`` (a two-cycle ``rst_n`` at 16 offsets around a
+       status transfer, pclk stopped for 2 to 5 µs after the four edges that
+       the interface requires). A simulation cannot show the half-written
+       capture itself, so the run also passes with pclk stopped one edge
+       early.
    * - DR-17
      - A power-on with ``presetn`` released first, ``rst_n`` held for 2 µs
        and a COMMIT written at 500 ns takes the set after the compute reset,
@@ -240,8 +244,9 @@ coverage, not results. Testbench runs are given by their plusargs.
      - minor
      - The specification and the integration notes require both resets, as
        at power-on, after a shift and before functional use.
-     - Not covered by a test. The scan shift check does not leave the shift
-       mode into a functional run.
+     - ``+test=after_shift`` (four rounds of random inputs with ``scan_en``
+       at 1, both resets, commit and a bit-exact codeword). It fails when
+       ``presetn`` is left out.
 
 The reviews also worked through the following and found them sound: the QPP
 interleaver (a permutation that keeps the parity of j and steps by adders

@@ -144,7 +144,7 @@ reason = "status snapshot, loaded only while no request is out and held until th
 top = "idd_slice_tb"
 files = ["tb/idd_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=final_reliability", "+test=preset_commit +slow_clk_ns=10.1", "+test=reset_commit", "+test=power_on +preset_cycles=2 +verilator+rand+reset+1", "+test=power_on +preset_cycles=8 +verilator+rand+reset+1"]
+plusargs = ["+test=final_reliability", "+test=preset_commit +slow_clk_ns=10.1", "+test=reset_commit", "+test=power_on +preset_cycles=2 +verilator+rand+reset+1", "+test=power_on +preset_cycles=8 +verilator+rand+reset+1", "+test=after_shift +seed=1", "+test=pclk_stop"]
 
 [power]
 workload = "test=workload"

@@ -69,9 +69,16 @@ module idd_slice_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A stopped pclk completes its high phase and then stays low, and restarts on the same grid.
+  bit pclk_stopped = 1'b0;
+
   initial begin
     #(PCLK_OFFSET);
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      if (pclk || !pclk_stopped)
+        pclk = ~pclk;
+    end
   end
 
   // PORTS
@@ -361,7 +368,10 @@ module idd_slice_tb;
       push_beat(sample_beat(codeword, t), t == 0, t == INPUT_BEATS - 1, t == INPUT_BEATS - 1, codeword);
   endfunction
 
-  always @(negedge clk) begin : source
+  // Drivers and port monitors stand aside during a scan shift, until the compute reset acts.
+  bit scan_hold = 1'b0;
+
+  always @(negedge clk) if (!scan_hold) begin : source
     bit       ready_before;
     pending_t closed;
 
@@ -530,7 +540,7 @@ module idd_slice_tb;
     sink_beat++;
   endfunction
 
-  always @(negedge clk) begin : sink
+  always @(negedge clk) if (!scan_hold) begin : sink
     bit          valid_before;
     logic [42:0] fields;
 
@@ -734,24 +744,33 @@ module idd_slice_tb;
   endtask
 
   // RESETS
-  task automatic power_on();
-    repeat (5) @(negedge pclk);
+  task automatic release_rst_n_first();
     @(negedge clk);
     rst_n = 1'b1;
     reset_rise = cycle;
     @(negedge pclk);
     presetn = 1'b1;
     preset_rise_time = $realtime;
+  endtask
+
+  task automatic power_on();
+    repeat (5) @(negedge pclk);
+    release_rst_n_first();
     repeat (3) @(negedge pclk);
   endtask
 
-  task automatic compute_reset(int low_cycles, int refill = -1);
+  // The port checks flush from the cycle in which rst_n falls.
+  task automatic drop_rst_n();
     @(negedge clk);
     rst_n = 1'b0;
     reset_fall = cycle;
     source_flush = 1'b1;
     output_flush_pending = 1'b1;
     need_commit_expected = 1'b1;
+  endtask
+
+  task automatic compute_reset(int low_cycles, int refill = -1);
+    drop_rst_n();
     for (int i = 0; i < low_cycles; i++) begin
       @(negedge clk);
       if (i == 3 && refill >= 0)
@@ -1736,6 +1755,289 @@ module idd_slice_tb;
     check_count(1, "power-on");
   endtask
 
+  // LEAVING THE SHIFT MODE
+  localparam real SHIFT_PERIOD = 10.0;   // tester rate of both clocks
+  localparam int SHIFT_ROUNDS = 4;
+
+  // The RTL has no chains. With scan_en at 1 every clock gate is open, so random values on the
+  // functional inputs leave the registers behind the gates in arbitrary states, as shifted-in
+  // data would. The resets stay released, as the tester holds them.
+  task automatic scan_shift(int cycles);
+    real functional_period = clk_period;
+    bit  shifting = 1'b1;
+
+    scan_hold = 1'b1;
+    @(negedge clk);
+    clk_period = SHIFT_PERIOD;
+    scan_en = 1'b1;
+    fork
+      begin
+        repeat (cycles) begin
+          @(negedge clk);
+          {smp_valid, smp_first, smp_last, dec_ready} = 4'($urandom);
+          smp_data = $urandom;
+          scan_in[6:0] = 7'($urandom);
+        end
+        shifting = 1'b0;
+      end
+      begin
+        while (shifting) begin
+          @(negedge pclk);
+          apb_psel = 1'($urandom);
+          apb_penable = 1'($urandom);
+          apb_pwrite = 1'($urandom);
+          apb_paddr = 12'($urandom_range(31, 0) * 4 + $urandom_range(3, 0));
+          apb_pwdata = $urandom;
+          scan_in[7] = 1'($urandom);
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+      end
+    join
+
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_period = functional_period;
+    smp_valid = 1'b0;
+    dec_ready = 1'b0;
+  endtask
+
+  // Both resets as at power-on. presetn falls first and the two are released in either order.
+  task automatic reset_after_shift(int preset_cycles, bit compute_first);
+    @(negedge pclk);
+    presetn = 1'b0;
+    drop_rst_n();
+    repeat (2) @(negedge clk);
+    scan_hold = 1'b0;
+
+    repeat (preset_cycles) @(negedge pclk);
+    check(!apb_pready, "apb_pready is high while the register-file reset acts after the shift");
+    check(!apb_irq, "apb_irq is high while the register-file reset acts after the shift");
+    if (compute_first) begin
+      release_rst_n_first();
+    end else begin
+      presetn = 1'b1;
+      preset_rise_time = $realtime;
+      wait_cycles($urandom_range(12, 2));
+      rst_n = 1'b1;
+      reset_rise = cycle;
+    end
+    repeat (3) @(negedge pclk);
+  endtask
+
+  task automatic test_after_shift();
+    int     seed = 1;
+    longint worst = 0;
+
+    void'($value$plusargs("seed=%d", seed));
+    power_on();
+    commit_set(SET_A);
+
+    for (int r = 0; r < SHIFT_ROUNDS; r++) begin
+      int     round_seed = 1000 * seed + r;
+      int     old_set = r % 2 == 0 ? SET_A : SET_B;
+      int     new_set = other_set(old_set);
+      int     codeword = probe_codeword(new_set, r);
+      int     shift_cycles;
+      int     preset_cycles;
+      bit     compute_first;
+      int     first;
+      longint taken_before;
+      string  label;
+
+      void'($urandom(round_seed));
+      shift_cycles = $urandom_range(500, 200);
+      preset_cycles = $urandom_range(6, 4);
+      compute_first = 1'($urandom);
+      label = $sformatf("round %0d (seed %0d)", r, round_seed);
+
+      // traffic with the old set, then the shift in mid-decode
+      push_codeword(probe_codeword(old_set, r));
+      wait_closed(codewords_closed + 1, 2 * CODEWORD_CYCLES, $sformatf("%s: codeword before the shift taken", label));
+      wait_cycles($urandom_range(6000, 100));
+      scan_shift(shift_cycles);
+      reset_after_shift(preset_cycles, compute_first);
+      first = results.size();
+
+      // state as after power-on
+      read_expect(ADDR_STATUS, STATUS_NEED_COMMIT, $sformatf("%s: STATUS after the shift and both resets", label));
+      read_expect(ADDR_IRQ_STATUS, IRQ_NEED_COMMIT, $sformatf("%s: IRQ_STATUS after the shift and both resets", label));
+      check_irq(1'b1, $sformatf("%s: NEED_COMMIT interrupt after the shift", label));
+      read_expect(ADDR_IRQ_ENABLE, 32'h1, $sformatf("%s: IRQ_ENABLE after the shift", label));
+      read_expect(ADDR_CODEWORDS, 32'h0, $sformatf("%s: CODEWORDS after the shift", label));
+      read_expect(ADDR_FRAMING_ERRORS, 32'h0, $sformatf("%s: FRAMING_ERRORS after the shift", label));
+      read_expect(ADDR_PARITY, 32'h0, $sformatf("%s: PARITY after the shift", label));
+      check_staging(SET_DEFAULT, $sformatf("%s: staging after the shift", label));
+
+      // sample port closed until the commit
+      push_codeword(codeword);
+      taken_before = beats_taken;
+      wait_cycles(800);
+      read_expect(ADDR_STATUS, STATUS_NEED_COMMIT, $sformatf("%s: NEED_COMMIT holds until a commit", label));
+      check(beats_taken == taken_before,
+            $sformatf("%s: %0d beats taken before the first commit after the shift", label, beats_taken - taken_before));
+
+      write_staging(new_set);
+      request_commit($sformatf("%s: COMMIT of set %s", label, set_letter(new_set)));
+      wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, $sformatf("%s: NEED_COMMIT clears after the commit", label));
+      check(beats_taken > taken_before, $sformatf("%s: the offered beat was not taken by the time COMMIT_PENDING fell", label));
+      check_irq(1'b0, $sformatf("%s: interrupt after the commit", label));
+
+      wait_results(first + 1, CODEWORD_CYCLES + 3000, $sformatf("%s: cw%0d after the shift", label, codeword));
+      check(results.size() == first + 1, $sformatf("%s: %0d codewords decoded after the shift, expected 1", label,
+                                                   results.size() - first));
+      check(results[first].codeword == codeword,
+            $sformatf("%s: cw%0d decoded, expected cw%0d", label, results[first].codeword, codeword));
+      check(results[first].latency <= LATENCY_LIMIT,
+            $sformatf("%s: cw%0d latency %0d cycles, limit %0d", label, codeword, results[first].latency, LATENCY_LIMIT));
+      if (results[first].latency > worst)
+        worst = results[first].latency;
+      wait_register(ADDR_CODEWORDS, 32'hFFFF, 32'd1, STATUS_WAIT, $sformatf("%s: CODEWORDS after the shift", label));
+      note($sformatf("%s: %0d shift cycles, %s released first, set %s committed, cw%0d latency %0d cycles", label,
+                     shift_cycles, choose(compute_first, "rst_n", "presetn"), set_letter(new_set), codeword,
+                     results[first].latency));
+    end
+    note($sformatf("after_shift: %0d rounds, worst latency %0d cycles", SHIFT_ROUNDS, worst));
+  endtask
+
+  // PCLK STOPPED AFTER A SHORT RESET
+  localparam int PCLK_EDGES_AFTER_RESET = 4;
+  localparam int STOP_ROUNDS = 16;
+  localparam int SNAPSHOT_COUNT = 3;   // before the last codeword, after it, after the reset
+
+  logic [31:0] snapshot_codewords [SNAPSHOT_COUNT];
+  logic [31:0] snapshot_framing_errors [SNAPSHOT_COUNT];
+  logic [31:0] snapshot_parity [SNAPSHOT_COUNT];
+
+  function automatic logic [31:0] snapshot_value(logic [11:0] address, int index);
+    case (address)
+      ADDR_CODEWORDS: return snapshot_codewords[index];
+      ADDR_FRAMING_ERRORS: return snapshot_framing_errors[index];
+      default: return snapshot_parity[index];
+    endcase
+  endfunction
+
+  // Snapshots arrive in order, so every read must fit the oldest snapshot that the reads before it
+  // allow or a later one. A read that fits none shows a mix of two snapshots or a step back.
+  task automatic read_snapshot(input logic [11:0] address, inout int oldest, input string what);
+    logic [31:0] data;
+    int          index = oldest;
+
+    read_value(address, data, what);
+    while (index < SNAPSHOT_COUNT && data != snapshot_value(address, index))
+      index++;
+    check(index < SNAPSHOT_COUNT,
+          $sformatf("%s: 0x%03h reads 0x%08h, which fits no snapshot from number %0d on (0x%0h, 0x%0h, 0x%0h)",
+                    what, address, data, oldest, snapshot_value(address, 0), snapshot_value(address, 1),
+                    snapshot_value(address, 2)));
+    if (index < SNAPSHOT_COUNT)
+      oldest = index;
+  endtask
+
+  task automatic test_pclk_stop();
+    int          codewords [4] = '{0, 4, MARGINAL_CODEWORD, BURST_CODEWORD};
+    logic [11:0] registers [3] = '{ADDR_CODEWORDS, ADDR_FRAMING_ERRORS, ADDR_PARITY};
+    int          first_fit [SNAPSHOT_COUNT];
+
+    foreach (first_fit[i])
+      first_fit[i] = 0;
+    power_on();
+    commit_set(SET_A);
+
+    for (int r = 0; r < STOP_ROUNDS; r++) begin
+      int          first_codeword = codewords[r % 4];
+      int          last_codeword = codewords[(r + 1) % 4];
+      int          framing = 1 + r % 3;
+      int          offset = 2 + 3 * r;
+      real         stop_ns = 2000.0 + 1000.0 * (r % 4);
+      int          base = results.size();
+      int          oldest = 0;
+      int          fit;
+      bit          need_commit_seen = 1'b0;
+      realtime     restart;
+      logic [31:0] status;
+      string       label = $sformatf("round %0d", r);
+
+      if (r > 0) begin
+        request_commit($sformatf("round %0d: COMMIT", r));
+        wait_register(ADDR_STATUS, 32'h3, 32'h0, COMMIT_WAIT, $sformatf("round %0d: NEED_COMMIT clears", r));
+      end
+
+      // stray beats, two codewords and a third cut by the reset
+      for (int i = 0; i < framing; i++)
+        push_beat(sample_beat(2, 10 + i), 1'b0, 1'b0, 1'b0, 2);
+      push_codeword(first_codeword);
+      push_codeword(last_codeword);
+      push_codeword(2);
+      wait_results(base + 1, 2 * CODEWORD_CYCLES, $sformatf("round %0d: cw%0d", r, first_codeword));
+      wait_register(ADDR_CODEWORDS, 32'hFFFF, 32'd1, STATUS_WAIT, $sformatf("round %0d: CODEWORDS after cw%0d", r,
+                                                                            first_codeword));
+      read_expect(ADDR_FRAMING_ERRORS, 32'(framing), $sformatf("round %0d: FRAMING_ERRORS", r));
+      read_expect(ADDR_PARITY, 32'(parity_count(first_codeword)), $sformatf("round %0d: PARITY of cw%0d", r,
+                                                                             first_codeword));
+      wait_results(base + 2, CODEWORD_CYCLES + 2000, $sformatf("round %0d: cw%0d", r, last_codeword));
+
+      snapshot_codewords[0] = 32'd1;
+      snapshot_codewords[1] = 32'd2;
+      snapshot_codewords[2] = 32'd0;
+      snapshot_framing_errors[0] = 32'(framing);
+      snapshot_framing_errors[1] = 32'(framing);
+      snapshot_framing_errors[2] = 32'd0;
+      snapshot_parity[0] = 32'(parity_count(first_codeword));
+      snapshot_parity[1] = 32'(parity_count(last_codeword));
+      snapshot_parity[2] = 32'd0;
+
+      // two-cycle rst_n after the dec_last transfer, one read, pclk stopped after its fourth rising edge
+      while (cycle + 1 < results[base + 1].done_cycle + offset)
+        @(negedge clk);
+      fork
+        compute_reset(2);
+        begin
+          wait (!rst_n);
+          read_snapshot(ADDR_PARITY, oldest, $sformatf("%s, read before the stop", label));
+        end
+        begin
+          wait (!rst_n);
+          repeat (PCLK_EDGES_AFTER_RESET) @(posedge pclk);
+          pclk_stopped = 1'b1;
+        end
+      join
+      #(stop_ns);
+      pclk_stopped = 1'b0;
+      @(posedge pclk);
+      restart = $realtime;
+      label = $sformatf("round %0d (rst_n %0d cycles after dec_last, pclk stopped %0.0f ns)", r,
+                        reset_fall - results[base + 1].done_cycle, stop_ns);
+
+      // The first read completes at the third edge after the restart and shows the copies held
+      // through the stop. Reads go on until the bound, each register first in turn.
+      read_snapshot(ADDR_CODEWORDS, oldest, label);
+      fit = oldest;
+      while ($realtime < restart + STATUS_WAIT) begin
+        for (int i = 0; i < 3; i++)
+          read_snapshot(registers[(r + i) % 3], oldest, label);
+        read_value(ADDR_STATUS, status, label);
+        check(!status[0], $sformatf("%s: COMMIT_PENDING reads 1 with no commit written", label));
+        if (need_commit_seen || $realtime > restart + NEED_COMMIT_WAIT)
+          check(status[1], $sformatf("%s: NEED_COMMIT reads 0 after the reset", label));
+        need_commit_seen |= status[1];
+      end
+      first_fit[fit]++;
+
+      read_expect(ADDR_CODEWORDS, 32'h0, $sformatf("%s: CODEWORDS 20 pclk cycles after the restart", label));
+      read_expect(ADDR_FRAMING_ERRORS, 32'h0, $sformatf("%s: FRAMING_ERRORS 20 pclk cycles after the restart", label));
+      read_expect(ADDR_PARITY, 32'h0, $sformatf("%s: PARITY 20 pclk cycles after the restart", label));
+      read_expect(ADDR_STATUS, STATUS_NEED_COMMIT, $sformatf("%s: STATUS after the restart", label));
+      check_irq(1'b1, $sformatf("%s: NEED_COMMIT interrupt after the restart", label));
+      check(results.size() == base + 2, $sformatf("%s: a codeword left after the reset", label));
+      note($sformatf("%s: CODEWORDS read %0d at the restart", label, snapshot_codewords[fit]));
+    end
+    note($sformatf("pclk_stop: %0d rounds, CODEWORDS at the restart read 1 in %0d, 2 in %0d, 0 in %0d",
+                   STOP_ROUNDS, first_fit[0], first_fit[1], first_fit[2]));
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1757,6 +2059,8 @@ module idd_slice_tb;
       "stress": test_stress();
       "final_reliability": test_final_reliability();
       "power_on": test_power_on();
+      "after_shift": test_after_shift();
+      "pclk_stop": test_pclk_stop();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(200);
@@ -1775,6 +2079,8 @@ module idd_slice_tb;
       "workload", "spine", "backpressure", "stress": limit_ns = 120_000.0;
       "preset_commit": limit_ns = 600_000.0;
       "reset_commit": limit_ns = 1_500_000.0;
+      "after_shift": limit_ns = 200_000.0;
+      "pclk_stop": limit_ns = 700_000.0;
       default: limit_ns = 90_000.0;
     endcase
     if ($value$plusargs("slow_clk_ns=%f", slow_clk_ns))

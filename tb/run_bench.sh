@@ -31,6 +31,8 @@ runs=(
   "+test=stress"
   "+test=final_reliability"
   "+test=preset_commit +slow_clk_ns=10.1"
+  "+test=after_shift +seed=1"
+  "+test=pclk_stop"
 )
 
 # POWER-ON RUNS

@@ -141,9 +141,12 @@ Open:
   rerun and gave release 1.3's netlist byte for byte, but no release run was
   made of it (run final-report-1 in `runs/release-1.3.rst`).
 - The third review of the reset and commit plan (`doc/design_review.rst`,
-  DR-15 to DR-20) was met by changes to the documents. DR-16 (pclk must run
-  for four pclk cycles after `rst_n` falls, or the status copies can take a
-  mix of two snapshots), DR-19 and DR-20 have no test. DR-18 (a
+  DR-15 to DR-20) was met by changes to the documents. DR-19 (pclk must run
+  while software waits for `apb_irq`) has no test. DR-16 (pclk must run for
+  four pclk cycles after `rst_n` falls) has a bench run, `pclk_stop`, that
+  cannot fail on the hazard itself in simulation and also passes with pclk
+  stopped one edge early. DR-20 (both resets after a shift) is tested by
+  `after_shift`. DR-18 (a
   synchronizer that resolves one edge late) is tested at the reset inputs in
   the register-file unit benches only. The top-level bench passes with the
   late model (`tb/run_bench.sh --late-sync`), but its reset inputs never
@@ -165,8 +168,10 @@ Open:
   two clocks. No capture mode has constraints.
 - The scan shift check names every master of the netlist in its model or stub
   lists, so a new master stops it until it is listed.
-- `final_reliability`, the two all-ones `power_on` runs and the slow-clock
-  `preset_commit` run are extra bench runs of the sign-off configuration:
+- `final_reliability`, `reset_commit`, `after_shift`, `pclk_stop`, the two
+  all-ones `power_on` runs and the slow-clock `preset_commit` run are extra
+  bench runs of the sign-off configuration (`after_shift` and `pclk_stop`
+  came after release 1.3's run):
   they count for sign-off's `coverage` and `mutants` but not at a release,
   and sign-off's `bench` and `gatesim` do not run them. `make latency` runs
   them with the other twelve, and the random-start `power_on` runs as well.
